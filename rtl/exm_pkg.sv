@@ -5,7 +5,7 @@
 package exm_pkg;
 
   // Table size
-  localparam int WAYS        = 4;
+  localparam int WAYS        = 6;
   localparam int BANKS       = 4;
   localparam int BUCKETS     = 256;
   localparam int RESULT_RAMS = (WAYS + 1) / 2;
