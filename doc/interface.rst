@@ -1,6 +1,6 @@
-===========================================
+============================================
 Villena-EXM interface and register reference
-===========================================
+============================================
 
 .. sectnum::
 
@@ -84,8 +84,9 @@ Port             Dir   Width Description
 ``age_tick``     in    1     One-cycle pulse every 1 ms
 ================ ===== ===== ==========================================================
 
-Exactly one insert is in flight at a time, so ``ins_ready`` stays 0 from the
-cycle after acceptance until ``ins_done`` has pulsed.
+Exactly one insert is in flight at a time. ``ins_ready`` is 0 from the
+acceptance edge and rises in the cycle after ``ins_done``, unless a clearing
+sweep holds it at 0.
 
 Register ring
 -------------
@@ -195,6 +196,9 @@ any               1                 Single error at the syndrome's position
 nonzero           0                 Double error, uncorrectable
 ================= ================= ===========================================
 
+Every syndrome names a bit of the way word, so only a result word can have a
+single-error position beyond the word.
+
 Bucket hash
 -----------
 
@@ -233,8 +237,9 @@ Frames
 
 A frame is three 16-bit words on consecutive ``ring_clk`` cycles with
 ``ring_in_valid`` at 1. The first valid word after a cycle with
-``ring_in_valid`` at 0 is the header. The words are listed in the following
-table.
+``ring_in_valid`` at 0 is the header. In a run of more than three valid words,
+the words after the third are forwarded unchanged. The words are listed in the
+following table.
 
 ====== ============ ==========================================================
 Word   Bits         Field
@@ -250,25 +255,29 @@ Word   Bits         Field
 Addressing and forwarding
 -------------------------
 
-Every word is forwarded with a fixed delay of 10 ``ring_clk`` cycles, valid
-and data alike. A node acts only on a pending frame. If the hop count is not
-zero, the node forwards the frame with the hop count decremented by one. If it
-is zero, the node performs the access and forwards the frame with the status
-set, and for a read with word 2 replaced by the register's value. A frame that
+A word on ``ring_in_*`` in ``ring_clk`` cycle ``c`` leaves on ``ring_out_*`` in
+cycle ``c + 10``, valid and data alike. A node acts only on a pending frame.
+If the hop count is not zero, the node forwards the frame with the hop count
+decremented by one. If it is zero, the node performs the access and forwards
+the frame with the status set, and for a read with word 2 replaced by the
+register's value. A frame that
 is not pending is forwarded unchanged. A run of valid words that is shorter
 than three is forwarded unchanged and performs nothing. Consecutive frame
-headers must be at least 16 ``ring_clk`` cycles apart.
+headers must be at least 16 ``ring_clk`` cycles apart. A frame for this node
+that arrives while the previous access is still in progress is not performed.
 
 Outcomes of an access are listed in the following table.
 
-======================================== ====== ===============================
-Case                                     Status Word 2 returned
-======================================== ====== ===============================
-Read or write performed                  1      read value, or write data
-Core in reset, or reset during access    2      0 for a read, write data
-Unknown address, write to a read-only
-register, or reserved operation          3      0 for a read, write data
-======================================== ====== ===============================
+============================================= ====== ===============================
+Case                                          Status Word 2 returned
+============================================= ====== ===============================
+Read or write performed                       1      read value, or write data
+Previous access still in progress             2      0 for a read, write data
+Core in reset, or core reset during access    2      0 for a read, write data
+Unknown address, or write to a read-only
+register                                      3      0 for a read, write data
+Reserved operation                            3      unchanged
+============================================= ====== ===============================
 
 Register accesses are performed during a clearing sweep. An access whose
 status is 2 has not changed any register. The registers live in the ``clk``
@@ -286,50 +295,70 @@ Address     Name           Type Reset       Description
 =========== ============== ==== =========== ===================================================
 0x00        STATUS         RO   --          [0] clearing sweep pending or running, [1] insert
                                             in flight, [2] lookup contexts busy
-0x01        CONTROL        RW   0x0000      [0] clear request; set by writing 1, reads 1 until
-                                            the sweep ends, writing 0 has no effect
-0x02        PATTERN_EN     RW   0x0000      [3:0] enable of patterns 1 to 4
+0x01        CONTROL        RW   0x0000      [0] clear request, set by writing 1
+0x02        PATTERN_EN     RW   0x0000      [3:0] enable of patterns 1 to 4, [15:4] read 0
 0x03        AGE_UNIT       RW   0x03E8      Age ticks per age unit; 0 is taken as 1
 0x04        SCAN_IVL_LO    RW   see below   Cycles between scanner reads, bits 15:0
 0x05        SCAN_IVL_HI    RW   see below   Cycles between scanner reads, bits 31:16;
                                             an interval of 0 stops the scanner
 0x06        ECC_WAY        RW   0x0000      [6:0] bit A, [7] flip A, [14:8] bit B, [15] flip B
-0x07        ECC_RESULT     RW   0x0000      [5:0] bit A, [6] flip A, [13:8] bit B, [14] flip B
+0x07        ECC_RESULT     RW   0x0000      [5:0] bit A, [6] flip A, [13:8] bit B, [14] flip B,
+                                            [7] and [15] read 0
 0x10-0x16   MASK1_0..6     RW   0xFFFF      Staged mask of pattern 1, bits 16w+15:16w
 0x18-0x1E   MASK2_0..6     RW   0xFFFF      Staged mask of pattern 2
 0x20-0x26   MASK3_0..6     RW   0xFFFF      Staged mask of pattern 3
 0x28-0x2E   MASK4_0..6     RW   0xFFFF      Staged mask of pattern 4
 0x30-0x3F   SEED0_0..3 ..  RW   seed table  Staged seed of bank b, word w at 0x30 + 4b + w
             SEED3_0..3
-0x80-0x89   PROBES0..4     RO   0           Probes of pattern p, 32 bits at 0x80 + 2p
-0x90-0x99   HITS0..4       RO   0           Hits of pattern p, 32 bits at 0x90 + 2p
-0xA0        INSERTS        RO   0           Accepted inserts
+0x80-0x89   PROBES0..4     RO   0           Lookup probes of pattern p, replays included,
+                                            32 bits at 0x80 + 2p
+0x90-0x99   HITS0..4       RO   0           Lookups answered with a hit on pattern p, 32 bits
+                                            at 0x90 + 2p
+0xA0        INSERTS        RO   0           Accepted inserts, those above pattern 4 included
 0xA2        INS_FULL       RO   0           Inserts answered with ``ins_full``
-0xA4        REPLAYS        RO   0           Probes replayed because a bucket was locked
-0xA6        WAY_CORR       RO   0           Way words read with a corrected error
-0xA8        WAY_UNCORR     RO   0           Way words read with an uncorrectable error
-0xAA        RES_CORR       RO   0           Result words read with a corrected error
-0xAC        RES_UNCORR     RO   0           Result words read with an uncorrectable error
-0xAE        EXPIRED        RO   0           Entries invalidated by the aging scanner
+0xA4        REPLAYS        RO   0           Probes replayed because a bucket was locked, or
+                                            because a one-shot hit found no free lock
+0xA6        WAY_CORR       RO   0           Way words read with a corrected error, counted per
+                                            way on every read
+0xA8        WAY_UNCORR     RO   0           Way words read with an uncorrectable error,
+                                            counted per way on every read
+0xAA        RES_CORR       RO   0           Result words with a corrected error, counted for
+                                            answered hits only
+0xAC        RES_UNCORR     RO   0           Result words with an uncorrectable error, counted
+                                            for answered hits only
+0xAE        EXPIRED        RO   0           Expired entries invalidated by the aging scanner,
+                                            with or without a corrected error
 0xB0        CONSUMED       RO   0           One-shot entries invalidated after a hit
 =========== ============== ==== =========== ===================================================
 
 For mask word 6 only bits 7:0 are stored; bits 15:8 read as 0. The reset value
 of SCAN_IVL is ``1062500 * 1000 / (256 * WAYS)``, rounded down, which gives one
-full sweep of the table per age unit at the reset AGE_UNIT. Each counter is 32
-bits wide and wraps. Reading the low word at the even address returns bits
-15:0 and copies bits 31:16 into a holding register, which a read of the odd
-address returns. A counter read returns the value before any update in the
-same ``clk`` cycle.
+full sweep of the table per age unit at the reset AGE_UNIT.
+
+CONTROL[0] is set by a ring write of 1 and returns to 0 in the cycle in which
+the readies rise at the end of the sweep. Writing 0 has no effect, and
+writing 1 while it reads 1 starts no second sweep. CONTROL reads 0 after a
+core reset, while STATUS[0] reads 1 for the sweep that follows the reset.
+STATUS[1] is 1 from the acceptance edge of an insert to its ``ins_done``.
+
+Each counter is 32 bits wide and wraps. One holding register, reset to 0,
+serves all counters. Reading the low word of a counter at its even address
+returns bits 15:0 and copies bits 31:16 into the holding register, and a read
+of any odd counter address returns the holding register. A counter read
+returns the value before any update in the same ``clk`` cycle.
 
 ECC test control
 ----------------
 
 ECC_WAY and ECC_RESULT inject errors for test. A flip bit that is set arms the
-injection. The next stored insert writes its way word (ECC_WAY) or result word
-(ECC_RESULT) with the armed bits inverted after the check bits are computed,
-and the flip bits of that register then clear. Two armed bits that are
-different give a double error. Bit indices beyond the word are ignored.
+injection. Both registers are sampled in cycle 0 of each insert, counted from
+its acceptance. If that insert is stored, its way word (ECC_WAY) or result
+word (ECC_RESULT) is written with the sampled armed bits inverted after the
+check bits are computed, and the flip bits of that register read 0 from the
+cycle after ``ins_done``. An insert answered with ``ins_full`` leaves the flips
+armed, and the insert read always probes the true key. Two armed bits that are
+different give a double error, and two equal ones cancel. Bit indices beyond
+the word are ignored.
 
 Staging and the clearing sweep
 ------------------------------
@@ -339,6 +368,11 @@ keep using the active copies. A clear request drains the matcher and then
 copies every staged mask and seed into its active copy and writes the invalid
 word into every way of every bucket of every bank. PATTERN_EN is not staged.
 A lookup uses the enables that were set in the cycle in which it was accepted.
+
+Both readies are driven from registers. They are 0 from the cycle after
+CONTROL[0] becomes 1, so a request or insert accepted in the cycle in which it
+becomes 1 is still completed before the sweep. They rise again in the cycle
+in which CONTROL[0] returns to 0.
 
 Behaviour
 =========
@@ -358,8 +392,8 @@ An uncontended exact hit is answered with ``lkp_rsp_valid`` at 1 in cycle 11,
 whichever bank holds the entry. Each further pattern that a lookup tries adds
 at least 9 cycles. A probe that finds one of its four buckets locked is issued
 again with the same pattern. ``lkp_req_ready`` is 0 while all 16 lookup
-contexts are in use, during a core reset, and from a clear request until the
-sweep ends.
+contexts are in use, during a core reset, and during a clearing sweep (see
+`Staging and the clearing sweep`_).
 
 One-shot entries
 ----------------
@@ -381,6 +415,19 @@ lowest-numbered free way. If every way of all four buckets is valid, or the
 pattern is above 4, nothing is stored and ``ins_done`` pulses with
 ``ins_full`` at 1. The expiry stamp is the age counter plus the lifetime. A
 lookup accepted after ``ins_done`` finds the entry.
+
+The cycle of ``ins_done`` is given in the following table for an insert that
+meets no lock and waits for no issue slot, counted from its acceptance. A
+locked bucket, a full lock table or a busy slot delays a stored or full
+insert.
+
+====================================== ============ ==================
+Outcome                                ``ins_full`` ``ins_done`` cycle
+====================================== ============ ==================
+Stored, as a new entry or in place     0            21
+Every way of all four buckets valid    1            11
+Pattern above 4                        1            1
+====================================== ============ ==================
 
 Aging
 -----
@@ -427,6 +474,14 @@ Seed or mask write during traffic                   No effect until the next cle
 Pattern enable write during traffic                 Applies to lookups accepted after the write
 Clear request during traffic                        Readies fall, requests and the insert already accepted
                                                     are completed, then the sweep runs
+Clear request during a sweep                        No second sweep runs, and masks and seeds written after
+                                                    the sweep copied them stay staged
+Ring write of 1 to CONTROL in the cycle in which    The write is kept and a new sweep follows
+the sweep ends
+Mask or seed write in the cycle in which the sweep  The value stays staged until the next sweep
+copies the staged values
+Ring write of ECC_WAY or ECC_RESULT in the cycle    The written value is kept
+in which an insert clears its flips
 =================================================== ========================================================
 
 Resets
@@ -440,18 +495,25 @@ Reset            Effect
 Core reset       Every ``clk`` register, the registers and counters included,
                  returns to its reset value. Lookups and the insert in flight
                  are dropped without a response or ``ins_done``. Ring frames
-                 keep flowing, and accesses get status 2. After the reset a
-                 clearing sweep of 256 cycles runs, with both readies at 0.
-Ring reset       The ring node returns to idle, ``ring_out_valid`` is 0 during
-                 the reset and words that arrive then are dropped. Frames in
-                 the node are lost, and an access already passed to the
-                 ``clk`` domain may or may not be performed. Lookups, inserts
-                 and registers are not affected.
+                 keep flowing. Accesses get status 2 during the reset, and so
+                 does an access whose request was already up when the reset
+                 ended. After the reset a clearing sweep runs, with both
+                 readies at 0.
+Ring reset       The ring node returns to idle. Words on ``ring_in_*`` are
+                 dropped exactly while ``ring_rst_n`` is low at the pin and
+                 count as idle cycles, so the first word taken after the
+                 reset is a header. ``ring_out_valid`` falls in the third
+                 ``ring_clk`` cycle after ``ring_rst_n`` goes low at the pin.
+                 Frames in the node are lost, and an access already passed to
+                 the ``clk`` domain may or may not be performed. Lookups,
+                 inserts and registers are not affected.
 ================ ==============================================================
 
-The first cycle after a core reset ends starts the sweep, and ``lkp_req_ready``
-and ``ins_ready`` rise in the cycle after it ends. A ring frame may enter in
-the first cycle after a ring reset ends.
+The sweep after a core reset starts in the first cycle in which the
+synchronized core reset is released, which is two or three ``clk`` edges after
+``rst_n`` rises at the pin. Counted from that cycle, ``lkp_req_ready`` and
+``ins_ready`` rise in cycle 268. A ring frame may enter in the first cycle
+after a ring reset ends.
 
 Bank partition ports
 ====================
@@ -479,13 +541,25 @@ Port                  Dir   Width       Description
 ``res_corrected``     out   WAYS        Single error corrected, per way
 ``res_uncorrectable`` out   WAYS        Double error, per way
 ``res_bucket``        out   8           Bucket read
-``res_rdata``         out   128         Corrected word: the lowest hitting way of a
-                                        probe, the addressed way of a scan read, else 0
+``res_rdata``         out   128         Lowest hitting way of a probe or addressed way
+                                        of a scan read, corrected, else 0
 ===================== ===== =========== ================================================
 
 An operation on ``cmd_*`` in cycle ``n`` is answered on ``res_*`` in cycle
-``n + 5``. A probe hashes its key and reads every way of the bucket. A scan
-read reads one way, and the flags of the other ways are 0. A write stores
-``cmd_wdata`` at one way, and a clear stores the invalid word at every way of
-one bucket. For operations other than probe and scan read, ``res_*`` is 0.
-Operations take effect in the order in which they arrive.
+``n + 5``. A probe hashes its key, reads every way of the bucket and returns
+the hashed bucket on ``res_bucket``. A scan read reads way ``cmd_way`` of
+bucket ``cmd_bucket`` and returns ``cmd_bucket``. Its ``res_hit`` is 0, because
+only a probe compares a key, and the flags of the other ways are 0. A scan
+read of a word with a double error returns the word as read, uncorrected,
+while a probe never selects such a way. A write stores ``cmd_wdata`` at one
+way, and a clear stores the invalid word at every way of one bucket. A
+``cmd_way`` of ``WAYS`` or above accesses no way, so a scan read to it gives
+zero flags and a zero ``res_rdata`` with ``res_bucket`` still equal to
+``cmd_bucket``. Operation codes 5 to 7 act as none. For operations other than
+probe and scan read, ``res_*`` is 0. Operations take effect in the order in
+which they arrive.
+
+The ``res_*`` registers keep their last value while the partition clock is
+stopped. The clock must therefore run for the five edges after the cycle in
+which an operation is on ``cmd_*``, and ``res_*`` is meaningful only in the
+cycle in which the answer is due.

@@ -11,7 +11,7 @@ variants, one per enabled wildcard pattern, stopping at the first hit. The
 block runs at 1.0625 GHz (941 ps) in ASAP7 and is built in two levels: the top
 ``exm`` and four copies ``u_bank0`` to ``u_bank3`` of the hardened bank
 partition ``exm_bank``. Ports, registers and word formats are specified in the
-interface reference (doc/interface.rst).
+interface reference.
 
 Function
 ========
@@ -74,8 +74,8 @@ B5      bank            7      single-bit correction, compare again, ``res_*`` r
 C       top, centre     8      capture of four banks, lock compare against the table
 M       top             9      merge, compare with the lock taken one slot ahead, lock
                                decision, result address sampled by the result macro
-D       top             10     result read and correction
-O       top, north      11     response register
+D       top             10     result word registered as read
+O       top, north      11     result correction, response register
 ======= =============== ====== ================================================================
 
 Issue to merge takes 7 cycles against the bound of 8, and an uncontended exact
@@ -89,6 +89,18 @@ error in any way and decides that way's hit and valid bit again from the
 corrected word, so hits, valid bits and the read-back word always come from
 corrected data.
 
+The B1 port register loads every cycle with no enable and no logic in front of
+it, which leaves the whole cycle to the wires from the issue register. Enables
+start at B2. The macro address is not registered in the bank, so the macros
+sample round 2 of the hash at the B3 edge. B4 holds each syndrome predecoded
+into two one-hot groups (bits 3:0 and 6:4), which makes the flip decode of B5
+one gate deep. Correction, compare and read-back select in B5 remain the
+longest logic path of the bank.
+
+Stage D registers the result word as the macro delivers it, and the result
+correction runs between D and O, because the macro access leaves too little
+of cycle 9 for the decoder. The response register still loads at edge 11.
+
 Slot arbitration
 ================
 
@@ -100,7 +112,7 @@ Priority  Requester
 ========= ======================================================================
 1         Clearing write (only during a sweep, when nothing else is issued)
 2         Write that holds a lock: insert write, consume write, scanner write
-3         Insert read or scanner read that has waited 8 cycles, insert first
+3         Insert read or scanner read pending 8 cycles unserved, insert first
 4         Replay of a lookup probe
 5         New lookup probe
 6         Insert read
@@ -115,9 +127,12 @@ Locks and replay
 ================
 
 A read-modify-write (insert, consume, scanner write) takes a lock on one
-(bank, bucket) at the merge of the read that decided it. The lock table has 8
-entries. The lock is released at the edge that loads stage C for its write,
-which is when every operation issued before the write has merged.
+(bank, bucket) at the merge of the read that decided it. The lock is released
+at the edge that loads stage C for its write, which is when every operation
+issued before the write has merged. Because the writes issue in lock order
+and reach stage C a fixed time later, locks are released in the order in
+which they were taken. The table of 8 entries is therefore kept as a ring with
+pointers to the oldest lock, the next write to issue and the next free entry.
 
 Every operation that reads (lookup probe, insert read, scanner read) is
 compared at stage C with every lock in the table, for its bucket in each of
@@ -130,7 +145,9 @@ any of its buckets is locked:
 - a scanner read is issued again for the same position.
 
 An operation takes at most one lock at its merge. A read that must take a lock
-and finds the table full is handled as if its bucket were locked. A lookup
+and finds the table full is handled as if its bucket were locked. The table
+is full when all 8 entries are valid in the merge cycle, and a release at the
+same edge does not count. A lookup
 that hits a one-shot entry takes the lock for its consume write, and if it
 cannot, it is replayed and not answered.
 
@@ -144,8 +161,8 @@ Lookup contexts
 A context holds the key, tag, current pattern and the pattern enables taken
 at acceptance. New lookups wait in a queue of context numbers, and probes that
 replay wait in a second queue. A context is freed when its response leaves.
-``lkp_req_ready`` is 0 when no context would be free for the next request,
-during a core reset and from a clear request until the sweep ends.
+``lkp_req_ready`` is registered and is 0 when no context would be free for
+the next request.
 
 At a probe's merge:
 
@@ -158,21 +175,32 @@ Where several banks or ways report a hit, the lowest bank and then the lowest
 way is taken. A correct table never holds such a pair, since an insert updates
 an entry that exists.
 
+A probe that hits enables the result macro at its merge even when it then
+replays, which keeps the lock decision out of the macro enable path. The word
+read for a probe that replays is discarded.
+
 Insert unit
 ===========
 
-The insert unit holds one insert. It masks the key with the pattern's active
-mask and issues an insert read, which is a probe of the masked key and
-pattern. At its merge, with no lock met:
+The insert unit holds one insert and spends two cycles on it before the read.
+In the first (BUILD) it masks the key with the active mask of the pattern,
+stamps the expiry from the age of that cycle and samples the ECC test flips.
+In the second (SEAL) it computes the check bits, which keeps the mask and the
+adder out of the parity trees. An insert with a pattern above 4 ends after
+BUILD. The insert read, a probe of the masked key and pattern, is issued no
+earlier than edge 4 after acceptance. At its merge, with no lock met:
 
 - if a bank reports a hit, that way is overwritten in place;
 - otherwise the bank with the fewest valid ways is chosen, the lowest bank on
   ties, and its lowest free way;
-- if all four buckets are full, ``ins_done`` pulses with ``ins_full``.
+- if all four buckets are full, the insert ends with ``ins_full``, and
+  ``ins_done`` loads at the merge edge (read issue + 7).
 
 The unit then takes the lock, and the insert write carries the new way word.
 The result word is written into the result memory in the merge slot of the
-insert write. ``ins_done`` pulses at the edge after that slot.
+insert write, and ``ins_done`` loads at the edge after it (write issue + 8).
+A lock met at the merge, or a full lock table, sends the insert back to issue
+its read again.
 
 Consume unit
 ============
@@ -186,12 +214,22 @@ Aging scanner
 =============
 
 The scanner issues one read of a (bucket, way) position in all four banks
-every SCAN_IVL cycles. At the read's merge, each bank's word needs a write if
-it is valid and expired, or if the bank reported a corrected or uncorrectable
-error. The scanner writes the corrected word for a single error and the
-invalid word for an expired entry or a double error, then reads the position
-again. When no bank needs a write it moves to the next position. The scanner
-does not run during a clearing sweep or its drain.
+every SCAN_IVL cycles. Its interval timer keeps running while a read is in
+flight, and at most one read is held due, so a read that takes longer than
+the interval delays the next one without queuing more. At the read's merge,
+each bank's word needs a write if it is valid and expired, or if the bank
+reported a corrected or uncorrectable error. The scanner takes the flags of
+each bank as the OR over its ways, since a scan read reports only the way
+that it reads. It writes the corrected word for a single error and the
+invalid word for an expired entry or a double error. A read again after that
+write, or after a read that met a lock, is requested at once and does not
+wait for the interval. When no bank needs a write the scanner moves to the
+next position.
+
+Expiry is judged when the word is captured into stage C, with the age of that
+cycle, which keeps the subtraction out of the merge decision. The scanner and
+its timer stop during a clearing sweep and its drain, and its position is
+kept across a sweep.
 
 ECC
 ===
@@ -204,18 +242,27 @@ error, the top counts it, and the scanner repairs it when it passes.
 
 The top encodes every word that it writes. ECC_WAY and ECC_RESULT invert
 chosen bits of the next insert's words after encoding, which is how the
-testbench injects errors without reaching into the design.
+testbench injects errors without reaching into the design. The flips are
+sampled in BUILD and applied to the insert write word and the result word
+only, so the insert read still probes the true key. The insert unit reports
+the flips as used together with ``ins_done``, and only when the insert is
+stored.
 
 Clearing sweep
 ==============
 
-A clear request, or the end of a core reset, starts a sweep. Both readies fall
-at once and the scanner stops. The sweep waits until every lookup context is
-free, the insert is done, the write queue and lock table are empty and no
-operation is left in the pipeline. It then copies the staged seeds and masks
-into their active copies and issues 256 clearing writes, one per bucket, each
-of which writes the invalid word into every way of that bucket in all four
-banks. The readies rise once the last clearing write has merged.
+A clear request, or the end of a core reset, starts a sweep. The clear request
+is a level taken from CONTROL[0]. Both readies fall at the next edge and the
+scanner stops. The sweep waits until every lookup context is free, the insert
+is done, the write queue and lock table are empty and no operation is left in
+the pipeline. It then copies the staged seeds and masks into their active
+copies in the cycle of ``clear_apply``. No command is issued in that cycle or
+the two after it, so every bank has registered its new seed before the first
+clearing write. The 256 clearing writes, one per bucket, take consecutive
+slots, and each writes the invalid word into every way of that bucket in all
+four banks. ``clear_done`` pulses one cycle after stages A to C are empty,
+and the register block clears CONTROL[0] at the edge after it. The readies
+rise in the cycle after ``clear_done``.
 
 Waiting for the drain keeps an insert read under the old seed from writing
 after the sweep has passed its bucket, and keeps a scanner write from
@@ -230,12 +277,113 @@ accesses cross into ``clk`` through a four-phase request and acknowledge
 handshake whose request and acknowledge each pass a two-stage synchronizer.
 Address and data are held stable while the request is up.
 
+The handshake timing in ``ring_clk`` cycles is listed in the following table,
+counted from the edge that captures the header at the pin.
+
+======= ===================================================================
+Edge    Event
+======= ===================================================================
+2       header recognised (cycle 2), access started
+3       address, data and write loaded
+4       request rises
+6       acknowledge seen after its synchronizer (at 941 ps)
+8       header leaves with the status chosen in cycle 8
+======= ===================================================================
+
+The ``clk`` side answers within four ``clk`` cycles (3.8 ns), so the
+acknowledge is seen at edge 6 and two ``ring_clk`` cycles (10 ns) of margin
+remain before the status is chosen. A request still up when its header must
+leave is withdrawn, and the header carries status 2. A write is performed
+between 4 and 5 ``ring_clk`` cycles after its header is captured, against the
+12 cycles that the interface reference allows.
+
+The ``clk`` side never answers while the core is in reset. After its reset it
+acts only on a rising request edge, with the previous value of the request
+reset to 1, so a request that was already up is ignored and times out. No
+further crossing of the reset state is used, because a synchronized reset flag
+would still race the request.
+
 Every flip-flop that has a reset uses a synchronous one. ``rst_n`` and
 ``ring_rst_n`` each pass a two-stage synchronizer in their own domain. The top
-drives each partition's ``rst_n`` from a register.
+drives each partition's ``rst_n`` from a register of its own, placed beside
+that partition's clock gate and kept from merging with the other three in
+synthesis.
+
+The counter events from the merge stage pass one register before the adders,
+which sit by the ring node, so the counters lag the core by one cycle. The lag
+is not visible at the ports.
 
 Each partition's clock passes a clock gate at the spine centre. The gate is
 enabled while an operation for that bank is between stages I and B4, while
-the partition's reset is asserted and during a clearing sweep, and
-``scan_en`` opens it. Registers with an enable inside each level are gated by
-clock gates that synthesis infers.
+the core reset or the partition's reset register is asserted, and from the
+start of a sweep's drain until ``clear_done``. ``scan_en`` opens it. The
+enable passes the edges that load B1 to B5 of every operation, up to edge 7
+for one issued at edge 2. The ``res_*`` registers hold their last value while
+the partition clock is stopped, so the top reads them only in the cycle in
+which it expects an answer. Registers with an enable inside each level are
+gated by clock gates that synthesis infers.
+
+Sizes
+=====
+
+``WAYS`` is 6, the accepted value that comes nearest to the planned bank of
+20,000 cells (run 001). The design then holds 24 way macros and 3 result
+macros. Each way adds about 1,240 cells to a bank (run 001), and the bank of
+6 ways mapped to 11,521 cells in run 005, so its planned size is corrected to
+that count.
+
+The registers of the bank per stage are listed in the following table, as
+counted from the RTL. Each way adds 161 of them.
+
+======= ============ ============ ===========================================
+Stage   4 ways       6 ways       Contents
+======= ============ ============ ===========================================
+B1      313          313          operation, seed, key, pattern, bucket, way,
+                                  write word
+B2      378          380          hash round 1, macro controls, compare
+                                  target, write word
+B3      121          123          compare target, bucket, read flags
+B4      737          1,047        read word, raw match, syndrome groups and
+                                  parity per way
+B5      152          160          ``res_*``
+Total   1,701        2,023        matches the 2,023 scan flops of run 005
+======= ============ ============ ===========================================
+
+The registers of the top are listed in the following table, as counted from
+the RTL at 6 ways.
+
+=================== ========= ====================================================
+Unit                Registers Note
+=================== ========= ====================================================
+Pipeline core       4,300     approximate, with the context and queue arrays
+                              counted as registers
+Ring node           238       ``ring_clk`` domain
+Ring target         22        ``clk`` side of the handshake
+Register block      1,443     staged and active masks and seeds take 1,344
+Counters            635       19 counters of 32 bits and their event register
+Bank resets         4         one register per partition
+=================== ========= ====================================================
+
+The plan gives the top 16,000 cells of its own, and that figure is corrected
+to the count of the first synthesis of the top, which has not run yet. The
+estimate until then is 19,800 to 22,500 ASAP7 cells for the pipeline core
+alone, from a Yosys mapping without placement, which already exceeds the
+planned figure.
+
+Limitations
+===========
+
+The following weaknesses of the RTL are known and are not removed.
+
+- If flips were armed in the BUILD cycle of an insert that is then stored,
+  a new value written to ECC_WAY or ECC_RESULT before its ``ins_done`` loses
+  its flip bits without being applied. A ring write in the cycle in which the
+  flips clear is kept.
+- A clear request raised after ``clear_apply`` of a running sweep is folded
+  into that sweep, because the request is a level that ``clear_done`` clears.
+  Masks and seeds staged after the apply therefore stay staged, and no second
+  sweep runs for them.
+- The rule that status 2 means not performed holds only while ``clk`` is much
+  faster than ``ring_clk``, because the ``clk`` side must take a request, if
+  at all, before the ring node withdraws it. At 941 ps the margin is two
+  ``ring_clk`` cycles. The handshake has no formal proof.
