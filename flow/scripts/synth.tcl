@@ -1,0 +1,64 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis with inferred clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Coarse synthesis
+# ----------------------------------------------------------------------------
+
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+if { $::env(SYNTH_HIERARCHICAL) } {
+  synth -run :fine
+  convert_liberty_areas
+  keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+  synth -flatten -run coarse:fine {*}$synth_args
+} else {
+  synth -flatten -run :fine {*}$synth_args
+}
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Flops keep their RTL names, which the equivalence proofs match on.
+yosys rename -wire t:*DFF*
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Every enable group gets an ICG. SE is tied low here and joined to scan_en
+# by the scan stage, so that scan_en opens every gate.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
