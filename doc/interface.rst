@@ -205,18 +205,23 @@ Bucket hash
 Each bank computes its bucket from its 64-bit seed ``S``, the pattern ``P``
 and the masked key ``K`` in two rounds. ``SUB`` applies the 4-bit S-box
 ``C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` to each of 16 nibbles. ``PERM`` moves bit
-``i`` to bit ``16 i mod 63`` for ``i`` below 63 and keeps bit 63.
+``i`` to bit ``16 i mod 63`` for ``i`` below 63 and keeps bit 63. ``ROTL2``
+rotates a 64-bit word left by two bits, and ``rotl8(x, k)`` rotates a byte
+left by ``k`` bits.
 
 .. code-block:: text
 
    a      = K[63:0] ^ S
    b      = {21'b0, P, K[103:64]} ^ {S[31:0], S[63:32]}
    round1 = SUB(a), SUB(b)
-   u      = SUB(PERM(SUB(a)) ^ SUB(b))
-   bucket[i] = u[i] ^ u[8+i] ^ u[16+i] ^ ... ^ u[56+i],   i = 0 .. 7
+   u      = SUB(PERM(SUB(a)) ^ ROTL2(PERM(SUB(b))))
+   bucket = rotl8(u[7:0], 0) ^ rotl8(u[15:8], 1) ^ ... ^ rotl8(u[63:56], 7)
 
 The S-box makes the hash nonlinear in the key, so keys that collide in one
-bank are spread independently in the others.
+bank are spread independently in the others. ``PERM`` sends the four bits of
+a nibble to four nibbles of one parity, so the byte rotations of the fold are
+needed to let every nibble reach all eight bucket bits. Without them, keys
+that differ only in a port reach at most 128 buckets.
 
 The reset values of the seeds are listed in the following table.
 

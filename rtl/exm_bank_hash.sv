@@ -35,13 +35,14 @@ module exm_bank_hash
     return result;
   endfunction
 
-  // Written as a tree to keep the fold at three XOR levels
+  // Byte k is rotated left by k before the fold, because PERM keeps a nibble's
+  // four bits in nibbles of one parity and a plain byte fold then reaches only
+  // half of the bucket bits from each key nibble.
   function automatic logic [7:0] fold(input logic [63:0] value);
-    logic [7:0] low;
-    logic [7:0] high;
-    low  = (value[7:0]   ^ value[15:8])  ^ (value[23:16] ^ value[31:24]);
-    high = (value[39:32] ^ value[47:40]) ^ (value[55:48] ^ value[63:56]);
-    return low ^ high;
+    logic [7:0][7:0] turned;
+    for (int index = 0; index < 8; index++)
+      turned[index] = 8'({value[8*index +: 8], value[8*index +: 8]} >> (8 - index));
+    return ((turned[0] ^ turned[1]) ^ (turned[2] ^ turned[3])) ^ ((turned[4] ^ turned[5]) ^ (turned[6] ^ turned[7]));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -67,6 +68,11 @@ module exm_bank_hash
   // Round 2, combinational into the macro address
   // --------------------------------------------------------------------------
 
-  assign bucket = fold(substitute(permute(round_a) ^ round_b));
+  logic [63:0] spread_a;
+  logic [63:0] spread_b;
+
+  assign spread_a = permute(round_a);
+  assign spread_b = permute(round_b);
+  assign bucket   = fold(substitute(spread_a ^ {spread_b[61:0], spread_b[63:62]}));
 
 endmodule
