@@ -323,6 +323,89 @@ the partition clock is stopped, so the top reads them only in the cycle in
 which it expects an answer. Registers with an enable inside each level are
 gated by clock gates that synthesis infers.
 
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow. The four partitions sit at the corners
+of the die, mirrored about a north-south spine, and every partition port
+faces the spine at mid-height. The probe leaves the issue register at the
+spine centre for all four corners, and the hit vectors and read-back words
+return to the capture registers there. Lookup request and response enter on
+the north edge, and insert, ring, age tick, clocks, resets and scan on the
+south edge.
+
+The partition outline is derived as follows. The six way macros (16.72 x
+84.0 um) stand along the partition's outer edge in three face-to-face pairs
+(MY and R0), because every macro pin is on M4 at the macro's left edge. Each
+pair faces a channel of 10 um that holds the compare and correction logic of
+its two ways. The row takes 130.3 um, and a logic strip of 14 um beside it
+gives a core width of 144.72 um. At 53% utilization with the scan flops
+counted, the core is 19,693 um2, so its height is 136.08 um. With a margin of
+2.16 um the partition is 149.04 x 140.40 um (run 005). The ports are on the
+west edge of the R0 copy, gathered towards its south-west corner.
+
+The top outline is derived from the partitions. Its core height is twice the
+partition height plus the plain channel of 10.8 um between the north and
+south partitions, 291.6 um. The spine holds 4,326 um2 of the top's cells and
+three result macros of 3,387 um2 each, and at 52% it needs 95.5 um of width,
+rounded up to 97.2 um. The die is 399.60 x 295.92 um. The three result
+macros (20.33 x 166.6 um) stand in one row across the spine, centred on
+mid-height, 9.0 um apart. The west one is R180 and the others MX, so the
+west and middle macros face each other across the west half-column and the
+east macro faces the east half-column. Issue, capture, merge and the lock
+table sit in these columns at mid-height.
+
+The placement of the four copies is listed in the following table.
+
+========= =========== ============= =========================
+Instance  Corner      Orientation   Lower-left corner (um)
+========= =========== ============= =========================
+u_bank0   north-west  MY            2.16, 153.36
+u_bank1   north-east  R0            248.40, 153.36
+u_bank2   south-west  R180          2.16, 2.18
+u_bank3   south-east  MX            248.40, 2.18
+========= =========== ============= =========================
+
+Note that the aspect ratio of the die is 1.35, not near square. The row of six
+way macros fixes the partition width at 144.7 um of core, so the die is wider
+than the plan's first estimate of 293 x 280 um for four ways.
+
+The partition's port budgets are derived from the top's wire lengths. Each
+crossing runs from register to register between the spine and the bank, so
+the 913 ps left after uncertainty is shared, each side taking its own
+estimated path plus half of the spare. The estimates at SS with 5% derate are
+65 ps for a flip-flop's clock to output, 37 ps for its setup and about 65 ps
+for a BUFx4 stage on 55 um of M5. The spine wire from the central column to a
+port group is at most 100 um. The budgets, counted outside the partition's
+pins from the mean clock arrival in mode ``func``, are listed in the
+following table. Every input is driven by a BUFx4 and every output carries
+5 fF.
+
+====================== ============= ============= ============
+Ports                  Spine path    Bank path     Budget
+====================== ============= ============= ============
+``cmd_*``, ``rst_n``   260 ps        90 ps         540 ps in
+``cfg_seed``           385 ps        90 ps         600 ps in
+``res_*``              165 ps        120 ps        480 ps out
+``scan_in``            530 ps        up to 200 ps  600 ps in
+``scan_out``           530 ps        up to 200 ps  530 ps out
+All ports, ``shift``   --            --            4,000 ps
+====================== ============= ============= ============
+
+Partitions route on M1 to M6 and expose their M6 straps as power pins, which
+the top joins from M7. The top routes signals on M1 to M7, and M8 and M9
+carry only power. Static IR drop is shared as 0.4% in the partition and 1.6%
+at the top. The bump plan of the integration notes feeds the top over each
+bump's footprint on M9.
+
+The clock enters on the south edge of the spine. A clock gate per partition
+sits at the spine centre beside that partition's clock pin, so the tree to
+the four corners is still when the matcher is idle. Scan flops replace every
+flip-flop. The partition has four chains of 505 or 506 flops, stitched by
+location, and the top has four chains of ``clk`` registers and one of
+``ring_clk`` registers. Each partition's chains are brought to top-level
+ports. The scan flop has only an inverted output, so every chain inverts.
+
 Sizes
 =====
 
@@ -364,11 +447,10 @@ Counters            635       19 counters of 32 bits and their event register
 Bank resets         4         one register per partition
 =================== ========= ====================================================
 
-The plan gives the top 16,000 cells of its own, and that figure is corrected
-to the count of the first synthesis of the top, which has not run yet. The
-estimate until then is 19,800 to 22,500 ASAP7 cells for the pipeline core
-alone, from a Yosys mapping without placement, which already exceeds the
-planned figure.
+The plan gives the top 16,000 cells of its own. The first synthesis of the top
+gave 26,542 cells of its own, with the partitions as macros, and the planned
+size of the top is corrected to that count. The locked ceiling of 32,000
+cells still holds.
 
 Limitations
 ===========
