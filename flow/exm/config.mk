@@ -1,0 +1,123 @@
+# ============================================================================
+# config.mk : exm top-level settings for synthesis and the own stages
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME     = exm
+export DESIGN_NICKNAME = exm
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The partition comes in as the cell of its Liberty view, so its RTL is not
+# read here.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/exm_pkg.sv \
+                       $(PROJECT_DIR)/rtl/exm.sv \
+                       $(PROJECT_DIR)/rtl/exm_core.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_age.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_arbiter.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_clear.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_context.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_insert.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_issue.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_locks.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_merge.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_queue.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_response.sv \
+                       $(PROJECT_DIR)/rtl/exm_core_scanner.sv \
+                       $(PROJECT_DIR)/rtl/exm_result_ram.sv \
+                       $(PROJECT_DIR)/rtl/exm_regs.sv \
+                       $(PROJECT_DIR)/rtl/exm_ring_node.sv \
+                       $(PROJECT_DIR)/rtl/exm_ring_target.sv \
+                       $(PROJECT_DIR)/rtl/exm_counters.sv \
+                       $(PROJECT_DIR)/rtl/exm_clock_gate.sv \
+                       $(PROJECT_DIR)/rtl/exm_sync.sv \
+                       $(PROJECT_DIR)/rtl/exm_reset_sync.sv
+export SDC_FILE       = $(PROJECT_DIR)/constraints/exm.func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/exm.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Partition and result macros
+# ----------------------------------------------------------------------------
+
+# The partition views are written from its database by the abstract stage.
+export BANK_VIEWS  ?= $(PROJECT_DIR)/build/flow/exm/bank_views
+export BANK_MACRO   = exm_bank
+export RESULT_MACRO = fakeram7_2048x39
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(RESULT_MACRO).lef \
+                         $(BANK_VIEWS)/$(BANK_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(RESULT_MACRO).lib \
+                         $(BANK_VIEWS)/$(BANK_MACRO)_slow.lib
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# Same choices as the partition: LVT first, so flops, clock gates and tie
+# cells are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RESULT_MACRO).lib \
+                        $(BANK_VIEWS)/$(BANK_MACRO)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RESULT_MACRO).lib \
+                        $(BANK_VIEWS)/$(BANK_MACRO)_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export ADDER_MAP_FILE     =
+export CLOCK_GATE_CELL    = ICGx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_MARGIN       = 2.16
+export SPINE_UTILIZATION = 52
+export PARTITION_CHANNEL = 10.8
+export MACRO_HALO        = 1.08
+export PIN_LAYER         = M5
+export TAP_DISTANCE      = 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export STRAP_PITCH       = 5.4
+export UPPER_STRAP_PITCH = 10.8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The spine's cells fill only about a quarter of its free rows. At a target
+# density of 0.60 global placement spread the held units over their whole
+# region, and the 32-bit counter and reset trees grew long enough to miss
+# setup. 0.80 keeps each unit compact.
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY     = 0.80
+export CORE_SCAN_CHAINS  = 16 17 18 19
+export RING_SCAN_CHAIN   = 20
+
+# Flops of the lookup units go north of the result macros, those of the
+# insert, scanner, counter and ring units south. Flops on top-level nets
+# are named after the net.
+export NORTH_UNITS = u_core.u_context.* u_core.u_response.* lkp_rsp_*
+export SOUTH_UNITS = u_core.u_insert.* u_core.u_scanner.* u_counters.* counter_value* \
+                     u_ring_node.* ring_out_*
+
+# No chain may end on a synchronizer's first stage (exm_sync).
+export SYNC_FIRST_STAGE  = *.first_stage*

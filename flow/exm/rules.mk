@@ -1,0 +1,181 @@
+# ============================================================================
+# rules.mk : exm top-level stages from partition views to placement
+# ============================================================================
+
+TOP        := $(BUILD)/exm
+TOP_CONFIG := flow/exm/config.mk
+TOP_VIEWS  := $(TOP)/bank_views
+
+ORFS_TOP := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  WORK_HOME=$(abspath $(TOP)/orfs) \
+  FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  BANK_VIEWS=$(abspath $(TOP_VIEWS))
+
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-image
+
+top_space := $(subst x, ,x)
+
+# A stage reruns when the hash of its inputs changes: $(1) lists its files,
+# $(2) settings given here and $(3) the names of its settings in stage.env.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; \
+	   $(if $(3),grep -E '^export ($(subst $(top_space),|,$(strip $(3))))=' $(TOP)/stage.env;) \
+	   sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one top stage: $(1) script, $(2) log name, then NAME=value pairs.
+define top_stage
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	set -a && . $(TOP)/stage.env && set +a && \
+	  env $(3) REPORTS=$(TOP)/reports STAGE_ODB=$@ \
+	  /usr/bin/time -f '$(2): %e s elapsed, %M KB peak' \
+	  $(OPENROAD) $(1) 2>&1 | tee $(TOP)/logs/$(2).log
+	test -s $@
+endef
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# The views come from the placed partition until it is routed. A routed
+# source gives its SPEF as well, e.g.
+#   make top-place BANK_VIEW_SOURCE=build/flow/exm_bank/5_route.odb \
+#     BANK_VIEW_SPEF=build/flow/exm_bank/5_route.spef
+BANK_VIEW_SOURCE ?= $(BANK)/3_place.odb
+BANK_VIEW_SPEF   ?=
+
+VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
+               $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/open.tcl \
+               constraints/exm_bank.func.sdc
+
+$(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
+	$(call top_stamp,$(VIEW_INPUTS))
+
+# One openroad session per corner.
+define bank_view
+	mkdir -p $(TOP)/logs $(TOP_VIEWS)
+	set -a && . $(BANK)/stage.env && set +a && \
+	  env VIEW_CORNER=$(1) BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
+	  BANK_VIEW_SPEF=$(BANK_VIEW_SPEF) BANK_VIEWS=$(TOP_VIEWS) \
+	  /usr/bin/time -f 'bank view $(1): %e s elapsed, %M KB peak' \
+	  $(OPENROAD) $(SCRIPTS)/top_abstract.tcl 2>&1 | tee $(TOP)/logs/0_bank_view_$(1).log
+	test -s $@
+endef
+
+$(TOP_VIEWS)/exm_bank_slow.lib: $(TOP)/views.stamp
+	$(call bank_view,slow)
+	test -s $(TOP_VIEWS)/exm_bank.lef
+
+$(TOP_VIEWS)/exm_bank_fast.lib: $(TOP)/views.stamp
+	$(call bank_view,fast)
+
+$(TOP_VIEWS)/exm_bank.lef: $(TOP_VIEWS)/exm_bank_slow.lib
+	test -s $@
+
+BANK_VIEW_FILES := $(TOP_VIEWS)/exm_bank.lef $(TOP_VIEWS)/exm_bank_slow.lib \
+                   $(TOP_VIEWS)/exm_bank_fast.lib
+
+top-views: $(BANK_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TOP_RTL := rtl/exm_pkg.sv rtl/exm.sv $(sort $(wildcard rtl/exm_core*.sv)) \
+           rtl/exm_result_ram.sv rtl/exm_regs.sv rtl/exm_ring_node.sv \
+           rtl/exm_ring_target.sv rtl/exm_counters.sv rtl/exm_clock_gate.sv \
+           rtl/exm_sync.sv rtl/exm_reset_sync.sv
+
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_CONFIG) $(SCRIPTS)/synth.tcl \
+                    constraints/exm.func.sdc $(BANK_VIEW_FILES)
+
+$(TOP)/synth.stamp: $(BANK_VIEW_FILES) FORCE
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(DONT_USE))
+
+# This netlist is what CI's early sign-off of the top reads.
+$(TOP)/1_synth.v: $(TOP)/synth.stamp
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) do-yosys-canonicalize do-yosys
+	cp $(TOP)/orfs/results/asap7/exm/base/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/asap7/exm/base/synth_stat.txt $(TOP)/reports/synth_stat.txt
+	cp $(TOP)/orfs/logs/asap7/exm/base/1_2_yosys.log $(TOP)/logs/1_synth.log
+
+top-synth: $(TOP)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Stage environment
+# ----------------------------------------------------------------------------
+
+TOP_KIT_VARS := DESIGN_NAME PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS \
+  SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE SET_RC_TCL MAKE_TRACKS PLACE_SITE \
+  TAP_CELL_NAME BANK_MACRO RESULT_MACRO
+TOP_FLOORPLAN_VARS := CORE_MARGIN SPINE_UTILIZATION PARTITION_CHANNEL MACRO_HALO \
+  PIN_LAYER TAP_DISTANCE
+TOP_PDN_VARS := MACRO_HALO STRAP_PITCH UPPER_STRAP_PITCH
+TOP_PLACE_VARS := DONT_USE_CELLS PIN_LAYER MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  PLACE_DENSITY CORE_SCAN_CHAINS RING_SCAN_CHAIN SYNC_FIRST_STAGE \
+  NORTH_UNITS SOUTH_UNITS
+
+TOP_STAGE_VARS := $(sort $(TOP_KIT_VARS) $(TOP_FLOORPLAN_VARS) $(TOP_PDN_VARS) \
+  $(TOP_PLACE_VARS))
+
+$(TOP)/env.stamp: FORCE
+	$(call top_stamp,$(TOP_CONFIG),$(DONT_USE) $(TOP_STAGE_VARS))
+
+$(TOP)/stage.env: $(TOP)/env.stamp
+	$(ORFS_TOP) $(addprefix print-,$(TOP_STAGE_VARS)) \
+	  | sed -n 's/^\([A-Z_0-9]*\): *\(.*\)$$/export \1="\2"/p' | sed 's/ *"$$/"/' > $@.new
+	test $$(wc -l < $@.new) -eq $(words $(TOP_STAGE_VARS))
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# ----------------------------------------------------------------------------
+
+$(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(TOP)/stage.env FORCE
+	$(call top_stamp,$(TOP)/1_synth.v $(BANK_VIEW_FILES) constraints/exm.func.sdc \
+	  $(SCRIPTS)/top_floorplan.tcl $(SCRIPTS)/top_common.tcl $(SCRIPTS)/open.tcl \
+	  $(SCRIPTS)/scan.tcl,,$(TOP_KIT_VARS) $(TOP_FLOORPLAN_VARS))
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/floorplan.stamp
+	$(call top_stage,$(SCRIPTS)/top_floorplan.tcl,2_1_floorplan,SYNTH_NETLIST=$(TOP)/1_synth.v)
+
+$(TOP)/pdn.stamp: $(TOP)/2_1_floorplan.odb FORCE
+	$(call top_stamp,$(TOP)/2_1_floorplan.odb $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/open.tcl,, \
+	  $(TOP_KIT_VARS) $(TOP_PDN_VARS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/pdn.stamp
+	$(call top_stage,$(SCRIPTS)/top_pdn.tcl,2_2_pdn,FLOOR_ODB=$(TOP)/2_1_floorplan.odb)
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
+	$(call top_stamp,$(TOP)/2_floorplan.odb constraints/exm.func.sdc $(SCRIPTS)/top_place.tcl \
+	  $(SCRIPTS)/top_scan.tcl $(SCRIPTS)/top_common.tcl $(SCRIPTS)/open.tcl \
+	  $(SCRIPTS)/scan.tcl,,$(TOP_KIT_VARS) $(TOP_PLACE_VARS))
+
+$(TOP)/3_place.odb: $(TOP)/place.stamp
+	$(call top_stage,$(SCRIPTS)/top_place.tcl,3_place,PDN_ODB=$(TOP)/2_floorplan.odb)
+
+top-floorplan: $(TOP)/2_1_floorplan.odb
+top-pdn: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+$(TOP)/3_place.def: $(TOP)/3_place.odb
+	echo 'read_db $<; write_def $@' > $(TOP)/write_def.tcl
+	$(OPENROAD) $(TOP)/write_def.tcl > $(TOP)/logs/write_def.log 2>&1
+
+# The picture in runs/ is generated by this rule.
+runs/exm_place.png: $(TOP)/3_place.def flow/scripts/layout_image.py
+	set -a && . $(TOP)/stage.env && set +a && \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $< $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+
+top-image: runs/exm_place.png

@@ -1,0 +1,90 @@
+# ============================================================================
+# top_abstract.tcl : partition abstract LEF and one timing view
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+
+set corner $::env(VIEW_CORNER)
+switch -- $corner {
+  slow    { set libs $::env(SLOW_LIB_FILES) }
+  fast    { set libs $::env(FAST_LIB_FILES) }
+  default { error "abstract: unknown corner $corner" }
+}
+
+# ----------------------------------------------------------------------------
+# One corner only
+# ----------------------------------------------------------------------------
+
+# With both corners loaded, write_timing_model gives the fast view the slow
+# clock-to-output, which hides hold misses at the top. Each view is
+# therefore written in a session of its own.
+source $::env(PLATFORM_TCL)
+define_corners $corner
+foreach lib $libs {
+  read_liberty -corner $corner $lib
+}
+read_layouts
+read_db $::env(BANK_VIEW_SOURCE)
+
+# ----------------------------------------------------------------------------
+# Constraints without a clock driver
+# ----------------------------------------------------------------------------
+
+# write_timing_model adds the clock port's driving cell (about 25 ps) to
+# every arc, so the set_driving_cell of the partition's SDC is kept off the
+# clock ports for this session.
+rename set_driving_cell sdc_set_driving_cell
+set dropped_clock_ports {}
+proc set_driving_cell {args} {
+  set ports [get_ports [lindex $args end]]
+  set data_ports [get_ports [all_inputs -no_clocks]]
+  set kept {}
+  foreach port $ports {
+    if {[lsearch -exact $data_ports $port] >= 0} {
+      lappend kept $port
+    } else {
+      lappend ::dropped_clock_ports [get_full_name $port]
+    }
+  }
+  if {[llength $kept]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
+read_constraints $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+puts "abstract: driving cell kept off [lsort -unique $dropped_clock_ports]"
+
+# ----------------------------------------------------------------------------
+# Parasitics and clocks
+# ----------------------------------------------------------------------------
+
+# A routed source brings its SPEF and its built tree. A placed one is
+# estimated from placement with ideal clocks.
+if {[info exists ::env(BANK_VIEW_SPEF)] && $::env(BANK_VIEW_SPEF) ne ""} {
+  read_spef $::env(BANK_VIEW_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# The top's own tree provides the latency up to the clock port.
+set_clock_latency -source 0 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set views $::env(BANK_VIEWS)
+file mkdir $views
+set design $::env(DESIGN_NAME)
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The LEF does not depend on the corner and is written with the slow view.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+puts "abstract: wrote the $corner view of $design from $::env(BANK_VIEW_SOURCE)"

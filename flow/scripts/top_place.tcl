@@ -1,0 +1,301 @@
+# ============================================================================
+# top_place.tcl : top global placement, scan stitching and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] top_common.tcl]
+source [file join [file dirname [info script]] top_scan.tcl]
+
+open_stage $::env(PDN_ODB)
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+
+# Global placement takes the lookup units north of the result macros and
+# the insert, scanner, counter and ring units south of them, each near its
+# ports. Only flops carry unit names, and the logic between them follows.
+set unit_regions {}
+proc confine_units {name patterns x1 y1 x2 y2} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {!$members} {
+    error "place: no instance matches $patterns"
+  }
+  puts "place: $members instances in the $name region"
+  lappend ::unit_regions [list $group $region]
+}
+
+lassign [spine_edges] spine_left spine_right
+set macro_bottom 1e12
+set macro_top    -1e12
+foreach inst [instances_of $::env(RESULT_MACRO)] {
+  set box [$inst getBBox]
+  set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
+  set macro_top    [expr {max($macro_top, [$box yMax])}]
+}
+set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
+set left  [expr {round($spine_left * $dbu)}]
+set right [expr {round($spine_right * $dbu)}]
+set core  [$block getCoreArea]
+
+confine_units north $::env(NORTH_UNITS) $left [expr {$macro_top + $halo}] $right [$core yMax]
+confine_units south $::env(SOUTH_UNITS) $left [$core yMin] $right [expr {$macro_bottom - $halo}]
+
+# ----------------------------------------------------------------------------
+# First placement and ports
+# ----------------------------------------------------------------------------
+
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_top_ports
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+scan_stitch_top [list clk $::env(CORE_SCAN_CHAINS) ring_clk $::env(RING_SCAN_CHAIN)] \
+  $::env(SYNC_FIRST_STAGE)
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# The regions guide global placement only. The legalizer takes every region
+# as a fence and could not place the unnamed logic that global placement
+# put beside the members, so the regions go before repair.
+foreach entry $unit_regions {
+  lassign $entry group region
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en reaches every SE pin, and repair leaves a net under case analysis
+# alone. The case is lifted while ports are buffered and repaired, so that
+# the enable gets its buffer tree, and set again for timing.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+
+set reports $::env(REPORTS)
+file mkdir $reports
+
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+  -generated_clocks > $reports/3_place_check_setup.rpt
+
+# The reset synchronizers' first stages have no clocked arrival, because
+# rst_n and ring_rst_n are asynchronous, so check_setup lists them although
+# their set_max_delay binds them. An endpoint listed as unconstrained passes
+# only with such a path, and every other finding stops the stage.
+set report  [open $reports/3_place_check_setup.rpt]
+set section ""
+set problems {}
+set bounded 0
+foreach line [split [read $report] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?} $line]} {
+    set section unconstrained
+    continue
+  }
+  if {$section ne "unconstrained" || [string match Warning* $line]} {
+    set section other
+    lappend problems $line
+    continue
+  }
+  set name [string trim $line]
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  set ends {}
+  if {[llength $endpoint]} {
+    set ends [find_timing_paths -path_delay max -scenes slow -to $endpoint -group_path_count 1]
+  }
+  if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+    incr bounded
+  } else {
+    lappend problems "unconstrained endpoint $name"
+  }
+}
+close $report
+if {[llength $problems]} {
+  error "place: check_setup found [llength $problems] problems, first: [lindex $problems 0]"
+}
+puts "place: check_setup clean apart from $bounded endpoints bound by set_max_delay"
+
+# Every macro is fixed, inside the core and clear of the others.
+set core [$block getCoreArea]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "place: $name is not fixed"
+  }
+  if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+    error "place: $name is not inside the core"
+  }
+  foreach other $placed {
+    lassign $other other_name ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+      error "place: $name overlaps $other_name"
+    }
+  }
+  lappend placed [list $name $x1 $y1 $x2 $y2]
+}
+
+# Every supply pin is on a net, and both grids are whole.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  error "place: [llength $floating] supply pins unconnected, first [lindex $floating 0]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+save_stage $::env(STAGE_ODB)
+
+# ----------------------------------------------------------------------------
+# Timing reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/3_place_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 \
+  > $reports/3_place_hold_fast.rpt
+
+set summary [open $reports/3_place_summary.txt w]
+puts $summary [format "setup_wns_slow_ps %.1f" [sta::worst_slack -max -scene slow]]
+puts $summary [format "setup_tns_slow_ps %.1f" [sta::total_negative_slack -max -scene slow]]
+puts $summary [format "hold_wns_fast_ps  %.1f" [sta::worst_slack -min -scene fast]]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Partition crossings
+# ----------------------------------------------------------------------------
+
+# Worst setup slack at SS into each partition's command pins (issue to B1)
+# and out of its result pins (B5 to capture), to compare the four corners.
+# Each slack is read at once, because the next search frees the paths.
+proc worst_setup_ps {args} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1 {*}$args]
+  if {![llength $ends]} {
+    error "place: no timed path $args"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+set crossings [open $reports/3_place_crossings.txt w]
+puts $crossings [format "%-8s %-6s %-9s %-9s" partition place cmd_ps res_ps]
+foreach inst [instances_of $::env(BANK_MACRO)] {
+  set name [$inst getName]
+  set into [worst_setup_ps -to [get_pins $name/cmd_*]]
+  set from [worst_setup_ps -from [get_pins $name/res_*]]
+  puts $crossings [format "%-8s %-6s %9.1f %9.1f" $name [$inst getOrient] $into $from]
+}
+close $crossings
+
+# ----------------------------------------------------------------------------
+# Unit positions
+# ----------------------------------------------------------------------------
+
+# Flop centroids by unit, against the result macros' extent in y, show
+# whether the lookup units sit north and the insert, scanner, counter and
+# ring units south.
+set macro_bottom [expr {$macro_bottom / double($dbu)}]
+set macro_top    [expr {$macro_top / double($dbu)}]
+
+set units [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # Flops are named after the net they drive, so those on the top's own
+  # nets (cfg_seed, cmd_key, counter_value) carry no instance path.
+  set parts [lmap part [split [$inst getName] .] {regsub {\\?\[.*$} $part {}}]
+  set unit [lindex $parts 0]
+  if {$unit eq "u_core" && [llength $parts] > 2} {
+    set unit [join [lrange $parts 0 1] .]
+  }
+  lassign [flop_centre $inst] x y
+  dict lappend units $unit [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set positions [open $reports/3_place_units.txt w]
+puts $positions [format "# result macros span y %.1f to %.1f um" $macro_bottom $macro_top]
+puts $positions [format "%-28s %6s %8s %8s %7s %7s" unit flops x_um y_um north south]
+foreach unit [lsort [dict keys $units]] {
+  set members [dict get $units $unit]
+  if {[llength $members] < 8} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set north 0
+  set south 0
+  foreach point $members {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {$y > $macro_top} {
+      incr north
+    } elseif {$y < $macro_bottom} {
+      incr south
+    }
+  }
+  set count [llength $members]
+  puts $positions [format "%-28s %6d %8.1f %8.1f %6.0f%% %6.0f%%" $unit $count \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    [expr {100.0 * $north / $count}] [expr {100.0 * $south / $count}]]
+}
+close $positions
