@@ -87,6 +87,9 @@
     },
     {
       "name": "fakeram7_2048x39"
+    },
+    {
+      "name": "exm_bank"
     }
   ],
   "platform": "asap7",

@@ -189,26 +189,35 @@ module exm
     .response_status (ring_response_status)
   );
 
+  logic [15:0]       register_address;
+  logic              register_write;
+  logic [15:0]       register_write_data;
+
   exm_ring_target u_ring_target (
     .clk             (clk),
     .rst             (core_rst),
     .request         (ring_request),
+    .request_address (ring_request_address),
+    .request_write   (ring_request_write),
+    .request_data    (ring_request_data),
     .acknowledge     (ring_acknowledge),
     .response_data   (ring_response_data),
     .response_status (ring_response_status),
     .access          (register_access),
+    .access_address  (register_address),
+    .access_write    (register_write),
+    .access_data     (register_write_data),
     .read_data       (register_read_data),
     .read_status     (register_read_status)
   );
 
-  // Address, write and data come straight from the ring node's held request
   exm_regs u_regs (
     .clk               (clk),
     .rst               (core_rst),
     .access            (register_access),
-    .access_address    (ring_request_address),
-    .access_write      (ring_request_write),
-    .access_data       (ring_request_data),
+    .access_address    (register_address),
+    .access_write      (register_write),
+    .access_data       (register_write_data),
     .read_data         (register_read_data),
     .read_status       (register_read_status),
     .status            (core_status),

@@ -7,17 +7,24 @@ module exm_ring_target (
   input  logic        rst,
 
   input  logic        request,
+  input  logic [15:0] request_address,
+  input  logic        request_write,
+  input  logic [15:0] request_data,
   output logic        acknowledge,
   output logic [15:0] response_data,
   output logic [1:0]  response_status,
 
   output logic        access,
+  output logic [15:0] access_address,
+  output logic        access_write,
+  output logic [15:0] access_data,
   input  logic [15:0] read_data,
   input  logic [1:0]  read_status
 );
 
   logic request_sync;
   logic request_seen;
+  logic take;
 
   exm_sync u_request_sync (
     .clk (clk),
@@ -27,18 +34,31 @@ module exm_ring_target (
 
   // request_seen leaves reset at 1, so a request that was already up when
   // the reset ended is never taken. The ring node reports it with status 2.
-  assign access = request_sync & ~request_seen;
+  assign take = request_sync & ~request_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b1;
+      access       <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
       request_seen <= request_sync;
+      access       <= take;
       if (access)
         acknowledge <= 1'b1;
       else if (~request_sync)
         acknowledge <= 1'b0;
+    end
+  end
+
+  // The held request is copied into clk registers one cycle before the
+  // access, so the read multiplexer is timed from clk and the crossing
+  // ends at these registers.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_address <= request_address;
+      access_write   <= request_write;
+      access_data    <= request_data;
     end
   end
 

@@ -13,7 +13,7 @@ set target(channel)        10.0
 set target(channel_tol)    1.0
 set target(halo)           1.0
 set target(pin_edge)       west
-set target(pin_layers)     {M4 M6}
+set target(pin_layers)     {M4}
 set target(power_layer)    M6
 set target(min_layer)      M2
 set target(max_layer)      M6

@@ -9,3 +9,55 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_2048x39"
+
+# The partition, hardened once, with views written from its own database
+[[macro]]
+name = "exm_bank"
+lef  = "build/flow/exm/bank_views/exm_bank.lef"
+lib  = { slow = "build/flow/exm/bank_views/exm_bank_slow.lib", typical = "build/flow/exm/bank_views/exm_bank_typical.lib", fast = "build/flow/exm/bank_views/exm_bank_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/exm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/exm.shift.sdc"]
+
+[files]
+synth = "build/flow/exm/1_synth.v"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and the team's scan budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -74,6 +74,10 @@ $(TOP_VIEWS)/exm_bank_slow.lib: $(TOP)/views.stamp
 $(TOP_VIEWS)/exm_bank_fast.lib: $(TOP)/views.stamp
 	$(call bank_view,fast)
 
+# Sign-off wants a typical view too; synthesis and placement do not read it.
+$(TOP_VIEWS)/exm_bank_typical.lib: $(TOP)/views.stamp
+	$(call bank_view,typical)
+
 $(TOP_VIEWS)/exm_bank.lef: $(TOP_VIEWS)/exm_bank_slow.lib
 	test -s $@
 
@@ -179,3 +183,14 @@ runs/exm_place.png: $(TOP)/3_place.def flow/scripts/layout_image.py
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $< $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
 top-image: runs/exm_place.png
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the top
+# ----------------------------------------------------------------------------
+
+.PHONY: early-top
+
+# CI holds the top's SDC to its limits on the synthesized netlist, with the
+# partition's views from the placed partition.
+early-top: $(TOP)/1_synth.v $(TOP_VIEWS)/exm_bank_typical.lib
+	signoff run signoff/exm.toml --early $< --out $(BUILD)/so_early_top

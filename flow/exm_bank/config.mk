@@ -68,10 +68,11 @@ export WAY_MACRO        = fakeram_256x128
 export MACRO_CHANNEL    = 10.0
 export MACRO_HALO       = 1.0
 
-# 484 ports at two tracks apart, half on M4 and half on M6, need about
-# 31 um of the edge.
-export PIN_LAYERS       = M4 M6
-export PIN_GROUP_HEIGHT = 40.0
+# The ports stay on M4 alone, because a copy flipped in y cannot put M4 and
+# M6 ports on the top's tracks at once. 484 ports two M4 tracks apart need
+# 46.5 um of the edge.
+export PIN_LAYERS       = M4
+export PIN_GROUP_HEIGHT = 56.0
 
 export TAP_DISTANCE     = 25
 

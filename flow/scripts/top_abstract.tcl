@@ -5,8 +5,11 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set corner $::env(VIEW_CORNER)
+# The typical view, which sign-off reads for power, takes the TT twin of
+# every slow library; the way macros have one view for all corners.
 switch -- $corner {
   slow    { set libs $::env(SLOW_LIB_FILES) }
+  typical { set libs [string map {_SS_ _TT_} $::env(SLOW_LIB_FILES)] }
   fast    { set libs $::env(FAST_LIB_FILES) }
   default { error "abstract: unknown corner $corner" }
 }

@@ -105,7 +105,10 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
-detailed_placement
+
+# The capture registers of res_* are drawn towards the partitions' pins, and
+# one of them was left more than the default 27 um from a free site.
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
