@@ -18,15 +18,54 @@ routing, GDS and the whole sign-off runs are the next work.
 
 ## Targets
 
-Figures come from commit `FIGURE_COMMIT` and the runs named in the last
+Figures come from commit `8dc919e` and the runs named in the last
 column (records under `runs/`). Timing at placement uses ideal clocks with the
 specification's uncertainty and 5% derates.
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, placed partition | 941 ps, WNS at least -47 ps | +91.6 ps WNS, 0 TNS (ideal clocks) | 007 |
+| Core clock at SS, placed top | 941 ps, WNS at least -47 ps | +2.9 ps WNS, 0 TNS (ideal clocks) | 108 |
+| Hold at FF, placed | met after the tree | partition -3.0 ps, top +0.3 ps (before hold repair) | 007, 108 |
+| Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
+| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | bench latency |
+| Issue to merged hit | at most 8 cycles, equal in every bank | 7 by the stage table, not simulated | -- |
+| Testbench mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench mutants |
+| Partition size | 20,000 cells planned (ceiling 40,000) | 11,521 cells at 6 ways | 005 |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 26,535 cells | 106 |
+| Utilization | 53% partition, 52% spine | 53.4% partition, 51.1% spine | 007, 106 |
+| Channel between partitions | at most 12 um | 10.8 um | 106 |
+| Outline | near square | 399.60 x 295.92 um, aspect 1.35 (missed) | 106 |
+| SLVT share | at most 35% | partition 11.7%, top 5.8% | 007, 106 |
+| Static IR drop | 0.4% partition, 1.6% top | partition 0.26% VDD, 0.24% VSS (own estimate); top not run | 004 |
+| Idle to load power | at most 15% | not run | -- |
+| Routing, DRC, LVS, sign-off | SIGNOFF PASS on both levels | not run | -- |
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed: the specification, interface reference and design review; the
+Python reference model and both Murphi models of the lock protocol; the
+full-size RTL at 6 ways; the self-checking testbench, whose twelve runs pass
+with mutants above their bars; one SDC per mode and level; synthesis of both
+levels; the designed floorplans, power grids, scan stitching and placement
+of both levels at 941 ps within the placed-timing target; the floorplan check
+and `signoff run --early` on both levels in CI.
+
+Open, each listed in `signoff/pending` where it has a key:
+
+- The die is 1.35 times as wide as it is tall, not near square, because the
+  row of six way macros fixes the partition width.
+- Clock tree, routing, fill and GDS of both levels, the hand-off views from a
+  routed partition, and whole `signoff run` results in both modes.
+- The project's own scripts for flat timing, the four-state reset
+  simulation, the scan shift simulation, clock skew across the levels, the
+  idle-to-load power ratio and the per-bank issue-to-hit simulation.
+- Coverage in CI and the RTL freeze.
+- Five mutants survive that only leave a clock gate open, lock a bank other
+  than the one written, admit a one-shot hit with the lock table full, or
+  lose a scanner read during a sweep; no port shows them, and each is a
+  weakness of the testbench that stays listed.
+- Partition and top timing rest on ideal clocks and placement parasitics.
 
 ## Building and testing
 
