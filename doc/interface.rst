@@ -299,7 +299,7 @@ alone changes no register. The register map is given in the following table.
 Address     Name           Type Reset       Description
 =========== ============== ==== =========== ===================================================
 0x00        STATUS         RO   --          [0] clearing sweep pending or running, [1] insert
-                                            in flight, [2] lookup contexts busy
+                                            in flight, [2] any lookup context in use
 0x01        CONTROL        RW   0x0000      [0] clear request, set by writing 1
 0x02        PATTERN_EN     RW   0x0000      [3:0] enable of patterns 1 to 4, [15:4] read 0
 0x03        AGE_UNIT       RW   0x03E8      Age ticks per age unit; 0 is taken as 1
@@ -519,6 +519,10 @@ synchronized core reset is released, which is two or three ``clk`` edges after
 ``rst_n`` rises at the pin. Counted from that cycle, ``lkp_req_ready`` and
 ``ins_ready`` rise in cycle 268. A ring frame may enter in the first cycle
 after a ring reset ends.
+
+The reset is taken through the same synchronizer when ``rst_n`` falls, so
+the readies stay 1 for up to three ``clk`` edges after ``rst_n`` goes low at
+the pin, and a transfer accepted then is dropped by the reset.
 
 Bank partition ports
 ====================

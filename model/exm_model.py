@@ -461,15 +461,17 @@ class Matcher:
                 continue
 
             bank, bucket, way, fields = hit
-            self.count("HITS%d" % pattern)
             if fields["oneshot"]:
                 self.table[bank][bucket][way] = 0
                 self.count("CONSUMED")
 
+            # A result word with a double error is answered as a miss and is
+            # not counted in HITS.
             result_word, status = RESULT_CODE.decode(self.results[result_address(way, bank, bucket)])
             if status == "uncorrectable":
                 self.count("RES_UNCORR")
                 return 0, 0, 0
+            self.count("HITS%d" % pattern)
             if status == "corrected":
                 self.count("RES_CORR")
             return 1, pattern, result_word & 0xFFFFFFFF
