@@ -452,6 +452,114 @@ gave 26,542 cells of its own, with the partitions as macros, and the planned
 size of the top is corrected to that count. The locked ceiling of 32,000
 cells still holds.
 
+Verification
+============
+
+The reference model and the protocol models came before the RTL of the
+issue, merge and lock logic, and the testbench was written from this
+specification and the interface reference alone.
+
+The reference model (Python) is bit-exact to the hash, the SEC-DED codes,
+the word formats, the d-left insert, the lookup chain, consume, aging and the
+scanner rule. It also checks the ECC functions of the shared package under
+Icarus and writes the hash vectors that the RTL and the testbench are held
+to. With 32,768 random keys, pairs that share a bank-0 bucket share one in
+banks 1 to 3 at 1.01, 1.00 and 1.01 times the random rate of 1/256, while the
+same hash without its S-boxes repeats every collision. This is the premise of
+review finding R7. Sequential source ports reach all 256 buckets, and 4,096
+inserts at 4 ways are first refused at 82% to 89% of capacity. The model
+found the first form of the hash weak for keys that differ only in a port, which
+led to the byte rotations of the fold.
+
+Two Murphi models of the lock protocol were checked with rumur at 2 banks,
+2 buckets, 1 way and 2 lock entries. The message model holds issue, banks,
+merge and writers, and a message that a state does not expect is an error.
+The pipeline model holds stages I to M cycle by cycle with the lock table,
+the write queue, the one-slot-ahead compare and the clearing drain. Both
+check ownership, data, order and progress. Their runs are listed in the
+following table.
+
+=================================== ============ ======== ==================
+Run                                 States       Time     Outcome
+=================================== ============ ======== ==================
+Pipeline, 2 lookups, insert         200,101      4 s      no error
+Pipeline, lookup, insert, scanner   1,489,829    24 s     no error
+Pipeline, clearing sweep            395,234      6 s      no error
+Messages, with liveness             5,443,338    162 s    no error
+=================================== ============ ======== ==================
+
+Each counterexample that a weakened variant gave became a testbench case,
+as listed in the following table.
+
+========================================== ====================================== ==============
+Variant                                    Counterexample                         Bench run
+========================================== ====================================== ==============
+No compare with the lock one slot ahead    two probes of a one-shot key in        oneshot
+                                           consecutive slots both hit
+No compare, insert read then scanner read  the scanner writes back the old word   scanner_race
+                                           after the insert
+Lock released when the write loads B5      a probe one slot before the consume    oneshot
+                                           write is a second hit
+Sweep without drain                        an old-seed entry survives the sweep   staging
+Bank taking commands out of order          caught by the message model            none, not
+                                                                                  reachable at
+                                                                                  the ports
+========================================== ====================================== ==============
+
+Several scanner locks per read broke only the invariant of one lock per
+bucket at this size, not the data, because writes still go in lock order.
+The models leave out more banks, buckets and ways, the age counter
+advancing, ECC faults arising during a run, result word errors, the 16
+contexts, the arbiter's shares, stages R, A, D and O, pattern enable changes,
+core reset and the ring.
+
+The testbench has twelve runs, each with a watchdog, which check every
+response, insert status and ring frame against a scoreboard. They are listed
+in the following table.
+
+============= ==================================================================
+Run           Checks
+============= ==================================================================
+workload      stated load, one lookup in eight through all five probes, one-shot
+              entries, scanner at a tenth of the slots, counters
+latency       hash vectors, exact hit and fallback hit in each bank, miss chain,
+              ``ins_done`` cycles, a full bucket under 16 seed sets
+idle          ring frames and aging running with no lookups
+core_reset    core reset in mid-traffic, status 2, first access after the sweep,
+              reset with a write in the partition pipeline
+ring_reset    ring reset in mid-traffic, lost frames, a frame on the first edge
+table_full    every way of one bucket in every bank, full, update in place,
+              refused patterns, every result read back
+oneshot       back-to-back lookups of one-shot keys, lookups during an insert,
+              lock table full
+ecc           single and double errors in way and result words, no stall,
+              scanner repair, counters
+staging       seed, mask and enable writes in traffic, clear request with
+              lookups and an insert in flight
+registers     every register, bad addresses, hop counts, counters, writes during
+              a sweep
+aging         expiry, four banks expired at one position, refresh, the interval
+scanner_race  refresh inserts while the scanner works on a bucket of expiring
+              entries
+============= ==================================================================
+
+The workload run gives 0.6229 lookups per cycle, against at least 0.5. An
+exact hit is answered 11 cycles after the request in every bank, and each
+further pattern adds 9 cycles. The issue-to-merge latency of 7 cycles is
+taken from the stage table and is not seen at the ports. The bench catches 26
+of 30 general mutants and 18 of 20 in control logic. Five survivors show no
+effect at the ports: two leave a partition clock gate open, one takes the
+scanner's lock on a bank other than the one written, one admits a one-shot hit
+with the lock table full (every lock lives exactly 8 cycles, so nothing
+changes) and one loses a scanner read that fell due during a sweep.
+
+Not tested by the bench: the single-cycle races of a CONTROL write as a sweep
+ends, of a staged write in the copy cycle and of an ECC write as the flips
+clear; status 2 for a frame that arrives while the previous access is in
+progress; counter wrap at 2\ :sup:`32`; AGE_UNIT changed in mid-unit; mode
+``shift``. The idle run uses SCAN_IVL 1024 and an age tick every 2,000 cycles,
+so its activity errs high.
+
 Limitations
 ===========
 
