@@ -30,7 +30,8 @@ specification's uncertainty and 5% derates.
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | bench latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 by the stage table, not simulated | -- |
-| Testbench mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | bench mutants |
+| Testbench mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI run at 8dc919e |
+| Testbench mutants, partition | 85% of 30, 70% of 20 in control | 21 of 30 (missed), 17 of 20 | CI run at 8dc919e |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 11,521 cells at 6 ways | 005 |
 | Top size, own cells | 16,000 planned (ceiling 32,000) | 26,535 cells | 106 |
 | Utilization | 53% partition, 52% spine | 53.4% partition, 51.1% spine | 007, 106 |
@@ -46,7 +47,7 @@ specification's uncertainty and 5% derates.
 Closed: the specification, interface reference and design review; the
 Python reference model and both Murphi models of the lock protocol; the
 full-size RTL at 6 ways; the self-checking testbench, whose twelve runs pass
-with mutants above their bars; one SDC per mode and level; synthesis of both
+with the top's mutants above their bars; one SDC per mode and level; synthesis of both
 levels; the designed floorplans, power grids, scan stitching and placement
 of both levels at 941 ps within the placed-timing target; the floorplan check
 and `signoff run --early` on both levels in CI.
@@ -61,7 +62,9 @@ Open, each listed in `signoff/pending` where it has a key:
   simulation, the scan shift simulation, clock skew across the levels, the
   idle-to-load power ratio and the per-bank issue-to-hit simulation.
 - Coverage in CI and the RTL freeze.
-- Five mutants survive that only leave a clock gate open, lock a bank other
+- The partition's mutant score is 21 of 30 against 26 (`signoff/pending`): the
+  ecc run injects no error into ways 2 to 5, where the survivors sit.
+- Five mutants of the top survive that only leave a clock gate open, lock a bank other
   than the one written, admit a one-shot hit with the lock table full, or
   lose a scanner read during a sweep; no port shows them, and each is a
   weakness of the testbench that stays listed.
