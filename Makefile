@@ -200,8 +200,10 @@ $(BANK)/5_route.odb: $(BANK)/route.stamp
 grt: $(BANK)/5_1_grt.odb
 route: $(BANK)/5_route.odb
 
-# Fillers of every flavour, so that each gap takes the widest that fits.
-FINISH_SETTINGS := FILL_CELLS="FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L" \
+# Fillers of every flavour. The filler placer matches each gap to the
+# threshold voltage of its neighbours, and stops when one is missing.
+FINISH_SETTINGS := FILL_CELLS="FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL" \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 $(BANK)/finish.settings: FORCE
