@@ -689,9 +689,12 @@ module exm_tb;
           else if (table_model[bank][bucket][way].result_error == 2'd2)
             res_uncorr_count++;
         end
+        // The invalidation writes the all-zero word, which also clears any
+        // way word error of the consumed entry
         if (chosen.claims) begin
-          table_model[bank][bucket][way].claimed = 1'b1;
-          table_model[bank][bucket][way].used    = 1'b0;
+          table_model[bank][bucket][way].claimed   = 1'b1;
+          table_model[bank][bucket][way].used      = 1'b0;
+          table_model[bank][bucket][way].way_error = 2'd0;
           demand.delete(int'(chosen.slot));
           consumed_count++;
           if (log_workload)
@@ -2557,6 +2560,187 @@ module exm_tb;
     counter_check(REG_WAY_UNCORR, way_uncorr_count);
     for (int index = 0; index < 4 * WAYS; index++)
       expect_hit(keys[index], 1'b1);
+    test_ecc_ways();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Way word errors in every way of every bank
+  // --------------------------------------------------------------------------
+
+  // Way word bit of a single error: key field, flags or check bits by kind
+  function automatic int single_bit(input int kind, input int index);
+    case (kind % 3)
+      0:       return (7 * index + 3) % KEY_W;
+      1:       return WORD_PATTERN_LSB + index % (WORD_CHECK_LSB - WORD_PATTERN_LSB);
+      default: return WORD_CHECK_LSB + index % (WORD_W - WORD_CHECK_LSB);
+    endcase
+  endfunction
+
+  // Two different way word bits: key and key, flag and check, check and
+  // check, key and flag
+  function automatic logic [15:0] double_flips(input int kind, input int index);
+    int bit_a;
+    int bit_b;
+    case (kind % 4)
+      0: begin
+        bit_a = (5 * index + 1) % KEY_W;
+        bit_b = (bit_a + 37) % KEY_W;
+      end
+      1: begin
+        bit_a = single_bit(1, index);
+        bit_b = single_bit(2, index);
+      end
+      2: begin
+        bit_a = single_bit(2, index);
+        bit_b = single_bit(2, index + 3);
+      end
+      default: begin
+        bit_a = single_bit(0, index);
+        bit_b = single_bit(1, index + 5);
+      end
+    endcase
+    return {1'b1, 7'(bit_b), 1'b1, 7'(bit_a)};
+  endfunction
+
+  function automatic logic [15:0] single_flip(input int position, input bit use_b);
+    return use_b ? {1'b1, 7'(position), 8'h00} : {8'h00, 1'b1, 7'(position)};
+  endfunction
+
+  task automatic check_way_counters(input string what);
+    logic [31:0] value;
+    counter_read(REG_WAY_CORR, value);
+    if (longint'(value) != way_corr_count)
+      fail($sformatf("%s: WAY_CORR %0d, expected %0d", what, value, way_corr_count));
+    counter_read(REG_WAY_UNCORR, value);
+    if (longint'(value) != way_uncorr_count)
+      fail($sformatf("%s: WAY_UNCORR %0d, expected %0d", what, value, way_uncorr_count));
+  endtask
+
+  task automatic test_ecc_ways();
+    logic [31:0]      target;
+    logic [KEY_W-1:0] keys [4*WAYS];
+    logic [KEY_W-1:0] key;
+    logic [31:0]      replays;
+    logic [31:0]      value;
+    longint           corr_before;
+    longint           uncorr_before;
+    int               singles;
+    int               doubles;
+    bit               double_slot [4*WAYS];
+
+    clear_table();
+    set_scan_interval(32'd0);
+    counter_read(REG_REPLAYS, replays);
+
+    // Four distinct buckets, so that every scanner position holds at most
+    // one word in error and each scan read counts exactly once
+    do
+      target = $urandom();
+    while (target[7:0] == target[15:8] || target[7:0] == target[23:16] || target[7:0] == target[31:24]
+           || target[15:8] == target[23:16] || target[15:8] == target[31:24] || target[23:16] == target[31:24]);
+
+    // Fill the buckets, the entries of bank 0 one-shot
+    for (int index = 0; index < 4 * WAYS; index++) begin
+      keys[index] = key_in_buckets(target, 0, 1'b0);
+      reg_write(REG_ECC_WAY, single_flip(single_bit(index / 4, index), index % 2 == 1));
+      insert_expect(insert_word(keys[index], 32'hEC00_0000 + index, 0, index % 4 == 0, 50), index % 4, index / 4);
+    end
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], 1'b1);
+    check_way_counters("ecc fill of one set of buckets");
+
+    // Every bit of every way of bank 0 while banks 1 to 3 stay full
+    for (int round = 0; round < WORD_W; round++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        reg_write(REG_ECC_WAY, single_flip((round + 21 * way) % WORD_W, round % 2 == 1));
+        insert_expect(insert_word(keys[4 * way], 32'hEC10_0000 + 256 * round + way, 0, 1'b1, 50), 0, way);
+      end
+      for (int way = 0; way < WAYS; way++)
+        expect_hit(keys[4 * way], 1'b1);
+    end
+    check_way_counters("ecc sweep of single errors over bank 0");
+
+    // Bank 0 filled again, then every entry updated with a double error
+    for (int way = 0; way < WAYS; way++) begin
+      reg_write(REG_ECC_WAY, single_flip(single_bit(way, 4 * way), way % 2 == 0));
+      insert_expect(insert_word(keys[4 * way], 32'hEC20_0000 + way, 0, 1'b0, 50), 0, way);
+    end
+    insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), 32'hEC2F_FFFF, 0, 1'b0, 50), -1, 0);
+    for (int index = 0; index < 4 * WAYS; index++) begin
+      reg_write(REG_ECC_WAY, double_flips(index, index));
+      insert_now(insert_word(keys[index], 32'hEC30_0000 + index, 0, 1'b0, 50));
+      if (last_plan.full || !last_plan.update || int'(last_plan.bank) != index % 4 || int'(last_plan.way) != index / 4)
+        fail($sformatf("bench: update of key %h was meant for bank %0d way %0d", keys[index], index % 4, index / 4));
+    end
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], 1'b0);
+    check_way_counters("ecc double errors in every way");
+
+    // New entries take the ways in error in placement order
+    for (int index = 0; index < 4 * WAYS; index++) begin
+      keys[index] = key_in_buckets(target, 0, 1'b0);
+      reg_write(REG_ECC_WAY, single_flip(single_bit(index, 11 * index), index % 2 == 0));
+      insert_expect(insert_word(keys[index], 32'hEC40_0000 + index, 0, 1'b0, 50), index % 4, index / 4);
+    end
+    insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), 32'hEC4F_FFFF, 0, 1'b0, 50), -1, 0);
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], 1'b1);
+    check_way_counters("ecc ways taken again after double errors");
+
+    // Half of the entries get a double error, two banks in each way
+    doubles = 0;
+    for (int index = 0; index < 4 * WAYS; index++) begin
+      double_slot[index] = (index % 4 + index / 4) % 2 == 1;
+      if (double_slot[index]) begin
+        reg_write(REG_ECC_WAY, double_flips(index + 1, 3 * index));
+        insert_now(insert_word(keys[index], 32'hEC50_0000 + index, 0, 1'b0, 50));
+        doubles++;
+      end
+    end
+    singles = 4 * WAYS - doubles;
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], !double_slot[index]);
+    check_way_counters("ecc single and double errors before the scanner");
+
+    // One scanner sweep reads each word in error once and repairs it
+    corr_before   = way_corr_count;
+    uncorr_before = way_uncorr_count;
+    set_scan_interval(32'd1);
+    wait_cycles(SWEEP_BOUND + 500);
+    set_scan_interval(32'd0);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < WAYS; way++)
+        table_model[bank][target[8*bank +: 8]][way].way_error = 2'd0;
+    counter_read(REG_WAY_CORR, value);
+    if (longint'(value) != corr_before + singles)
+      fail($sformatf("scanner sweep over %0d words with a single error: WAY_CORR rose by %0d", singles,
+                     longint'(value) - corr_before));
+    way_corr_count = longint'(value);
+    counter_read(REG_WAY_UNCORR, value);
+    if (longint'(value) != uncorr_before + doubles)
+      fail($sformatf("scanner sweep over %0d words with a double error: WAY_UNCORR rose by %0d", doubles,
+                     longint'(value) - uncorr_before));
+    way_uncorr_count = longint'(value);
+
+    // Repaired words read clean, and the invalidated ways are free
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], !double_slot[index]);
+    check_way_counters("ecc lookups after the scanner repair");
+    for (int count = 0; count < doubles; count++) begin
+      key = key_in_buckets(target, 0, 1'b0);
+      insert_now(insert_word(key, 32'hEC60_0000 + count, 0, 1'b0, 50));
+      if (last_plan.full || last_plan.update)
+        fail($sformatf("bench: insert of key %h after the scanner repair was meant for a free way", key));
+      expect_hit(key, 1'b1);
+    end
+    insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), 32'hEC6F_FFFF, 0, 1'b0, 50), -1, 0);
+    for (int index = 0; index < 4 * WAYS; index++)
+      expect_hit(keys[index], !double_slot[index]);
+    check_way_counters("ecc lookups after the ways were taken again");
+
+    counter_read(REG_REPLAYS, value);
+    if (value != replays)
+      fail($sformatf("ECC errors in every way: REPLAYS rose by %0d", value - replays));
   endtask
 
   // ==========================================================================

@@ -30,8 +30,8 @@ specification's uncertainty and 5% derates.
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | bench latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 by the stage table, not simulated | -- |
-| Testbench mutants, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | CI run at 8dc919e |
-| Testbench mutants, partition | 85% of 30, 70% of 20 in control | 21 of 30 (missed), 17 of 20 | CI run at 8dc919e |
+| Testbench mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | bench at TB_COMMIT |
+| Testbench mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | bench at TB_COMMIT |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 11,521 cells at 6 ways | 005 |
 | Top size, own cells | 16,000 planned (ceiling 32,000) | 26,535 cells | 106 |
 | Utilization | 53% partition, 52% spine | 53.4% partition, 51.1% spine | 007, 106 |
@@ -62,11 +62,13 @@ Open, each listed in `signoff/pending` where it has a key:
   simulation, the scan shift simulation, clock skew across the levels, the
   idle-to-load power ratio and the per-bank issue-to-hit simulation.
 - Coverage in CI and the RTL freeze.
-- The partition's mutant score is 21 of 30 against 26 (`signoff/pending`): the
-  ecc run injects no error into ways 2 to 5, where the survivors sit.
-- Five mutants of the top survive that only leave a clock gate open, lock a bank other
-  than the one written, admit a one-shot hit with the lock table full, or
-  lose a scanner read during a sweep; no port shows them, and each is a
+- Two partition mutants survive that show only on the partition's own
+  ports (a flipped check bit of a clean read-back word, and way flags raised
+  on a write's answer cycle); catching them needs a bench of `exm_bank` on its
+  own ports.
+- Mutants of the top survive that only leave a clock gate open, lock a bank
+  other than the one written, admit a one-shot hit with the lock table full,
+  or lose a scanner read during a sweep; no port shows them, and each is a
   weakness of the testbench that stays listed.
 - Partition and top timing rest on ideal clocks and placement parasitics.
 
