@@ -30,8 +30,8 @@ specification's uncertainty and 5% derates.
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | bench latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 by the stage table, not simulated | -- |
-| Testbench mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | bench at TB_COMMIT |
-| Testbench mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | bench at TB_COMMIT |
+| Testbench mutants, top | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | bench at a6b3733 |
+| Testbench mutants, partition | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | bench at a6b3733 |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 11,521 cells at 6 ways | 005 |
 | Top size, own cells | 16,000 planned (ceiling 32,000) | 26,535 cells | 106 |
 | Utilization | 53% partition, 52% spine | 53.4% partition, 51.1% spine | 007, 106 |
