@@ -546,12 +546,21 @@ scanner_race  refresh inserts while the scanner works on a bucket of expiring
 The workload run gives 0.6229 lookups per cycle, against at least 0.5. An
 exact hit is answered 11 cycles after the request in every bank, and each
 further pattern adds 9 cycles. The issue-to-merge latency of 7 cycles is
-taken from the stage table and is not seen at the ports. The bench catches 26
-of 30 general mutants and 18 of 20 in control logic. Five survivors show no
-effect at the ports: two leave a partition clock gate open, one takes the
-scanner's lock on a bank other than the one written, one admits a one-shot hit
-with the lock table full (every lock lives exactly 8 cycles, so nothing
-changes) and one loses a scanner read that fell due during a sweep.
+taken from the stage table and is not seen at the ports. The ecc run injects
+single errors into every way of every bank, every bit of every way of bank
+0, double errors with reuse of the freed ways, and a scanner sweep whose
+repair counts are exact. The bench catches 27 of 30 general mutants of the
+top and 18 of 20 in control logic, and 29 of 30 and 19 of 20 of the
+partition (commit a6b3733). The top's survivors show no effect at the ports:
+two leave a partition clock gate open, one admits a one-shot hit with the
+lock table full (every lock lives exactly 8 cycles, so nothing changes), one
+loses a scanner read that fell due during a sweep, and one loads the ring
+target's copy of the request in every cycle but the take cycle, which gives
+the same value because the ring node holds the request's fields from a
+``ring_clk`` cycle before the request rises. The partition's two survivors show only
+on its own ports, as a flipped check bit of a clean read-back word and as
+way flags raised in a write's answer cycle, which the top ignores. A bench
+of the partition on its own ports would catch them.
 
 Not tested by the bench: the single-cycle races of a CONTROL write as a sweep
 ends, of a staged write in the copy cycle and of an ECC write as the flips

@@ -66,10 +66,10 @@ Open, each listed in `signoff/pending` where it has a key:
   ports (a flipped check bit of a clean read-back word, and way flags raised
   on a write's answer cycle); catching them needs a bench of `exm_bank` on its
   own ports.
-- Mutants of the top survive that only leave a clock gate open, lock a bank
-  other than the one written, admit a one-shot hit with the lock table full,
-  or lose a scanner read during a sweep; no port shows them, and each is a
-  weakness of the testbench that stays listed.
+- Five mutants of the top survive: two leave a clock gate open, one admits
+  a one-shot hit with the lock table full, one loses a scanner read during a
+  sweep, and one reloads the ring target's request copy outside its take
+  cycle. No port shows them, and each stays listed as a weakness.
 - Partition and top timing rest on ideal clocks and placement parasitics.
 
 ## Building and testing
