@@ -47,8 +47,8 @@ specification's uncertainty and 5% derates.
 Closed: the specification, interface reference and design review; the
 Python reference model and both Murphi models of the lock protocol; the
 full-size RTL at 6 ways; the self-checking testbench, whose twelve runs pass
-with the top's mutants above their bars; one SDC per mode and level; synthesis of both
-levels; the designed floorplans, power grids, scan stitching and placement
+with both levels' mutants above their bars; one SDC per mode and level;
+synthesis of both levels; the designed floorplans, power grids, scan stitching and placement
 of both levels at 941 ps within the placed-timing target; the floorplan check
 and `signoff run --early` on both levels in CI.
 
@@ -56,8 +56,11 @@ Open, each listed in `signoff/pending` where it has a key:
 
 - The die is 1.35 times as wide as it is tall, not near square, because the
   row of six way macros fixes the partition width.
-- Clock tree, routing, fill and GDS of both levels, the hand-off views from a
-  routed partition, and whole `signoff run` results in both modes.
+- Fill, GDS and extracted timing of both levels, the top's clock tree and
+  routing, the hand-off views from a routed partition, and whole `signoff
+  run` results in both modes. The partition's clock tree and routing stages
+  exist (runs 006 and 009, no overflow and 0 router violations) but routed a
+  placement from before run 007.
 - The project's own scripts for flat timing, the four-state reset
   simulation, the scan shift simulation, clock skew across the levels, the
   idle-to-load power ratio and the per-bank issue-to-hit simulation.
