@@ -263,8 +263,22 @@ module exm_bank
   // Assertions
   // --------------------------------------------------------------------------
 
-  read_select_onehot : assert property (@(posedge clk) disable iff (!rst_n) (select & (select - 1'b1)) == '0);
+  // The assertions judge the pipeline only once a reset has acted. Before
+  // it, the registers hold their power-up state: at the top, the partition's
+  // reset register is itself free for the first cycles, until the reset
+  // synchronizer's output reaches it. The flag is read by the assertions
+  // alone, so synthesis removes it with them.
+  logic reset_seen = 1'b0;
 
-  scan_reads_one_way : assert property (@(posedge clk) disable iff (!rst_n) !scan_b4 || (way_read & (way_read - 1'b1)) == '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  read_select_onehot : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (select & (select - 1'b1)) == '0);
+
+  scan_reads_one_way : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !scan_b4 || (way_read & (way_read - 1'b1)) == '0);
 
 endmodule
