@@ -78,6 +78,7 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export ADDER_MAP_FILE     =
 export CLOCK_GATE_CELL    = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_SYNC_RESET = 1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -104,11 +105,15 @@ export UPPER_STRAP_PITCH = 10.8
 # The spine's cells fill only about a quarter of its free rows. At a target
 # density of 0.60 global placement spread the held units over their whole
 # region, and the 32-bit counter and reset trees grew long enough to miss
-# setup. 0.80 keeps each unit compact.
+# setup. 0.80 kept each unit compact up to run 113. With the clock gates on
+# the reset registers and the spine 2.16 um narrower, global placement at
+# 0.80 diverged at an overflow of about 0.2 (the density penalty grew
+# without bound) and was not stopped; at 0.90 the placer found the
+# divergence and went back to its snapshot at an overflow of 0.15.
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.80
+export PLACE_DENSITY     = 0.90
 export UNIT_REGION_DEPTH = 32.4
 export CORE_SCAN_CHAINS  = 16 17 18 19
 export RING_SCAN_CHAIN   = 20

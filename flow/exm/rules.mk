@@ -50,10 +50,16 @@ BANK_VIEW_SPEF   ?= $(BANK)/reports/6_final.spef
 
 VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
                $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/open.tcl \
-               constraints/exm_bank.func.sdc
+               $(SCRIPTS)/split_power_pins.py constraints/exm_bank.func.sdc
+
+# The abstract gives each M6 supply strap in pieces of two of the
+# partition's M5 pitches, so that the top's drop analysis, which draws a
+# block's current at the centre of each pin rectangle, draws it along the
+# strap where the partition's grid takes it (see split_power_pins.py).
+POWER_PIN_PIECE := 5.4
 
 $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
-	$(call top_stamp,$(VIEW_INPUTS))
+	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE))
 
 # One openroad session per corner.
 define bank_view
@@ -69,6 +75,7 @@ endef
 $(TOP_VIEWS)/exm_bank_slow.lib: $(TOP)/views.stamp
 	$(call bank_view,slow)
 	test -s $(TOP_VIEWS)/exm_bank.lef
+	python3 $(SCRIPTS)/split_power_pins.py $(TOP_VIEWS)/exm_bank.lef M6 $(POWER_PIN_PIECE)
 
 $(TOP_VIEWS)/exm_bank_fast.lib: $(TOP)/views.stamp
 	$(call bank_view,fast)
@@ -116,7 +123,8 @@ TOP_RTL := rtl/exm_pkg.sv rtl/exm.sv $(sort $(wildcard rtl/exm_core*.sv)) \
 
 # Synthesis and the floorplan read the partition as a black box and an
 # outline, so a new timing view alone reruns placement, not them.
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(SCRIPTS)/synth.tcl constraints/exm.func.sdc \
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(SCRIPTS)/synth.tcl $(SCRIPTS)/sync_reset_enable_map.v \
+                    constraints/exm.func.sdc \
                     $(TOP_VIEWS)/exm_bank.lef
 
 $(TOP)/synth.stamp: $(BANK_VIEW_FILES) $(TOP)/stage.env FORCE
@@ -138,7 +146,7 @@ top-synth: $(TOP)/1_synth.v
 # ----------------------------------------------------------------------------
 
 TOP_SYNTH_VARS := VERILOG_FILES ASAP7_USE_VT CORNER SYNTH_HDL_FRONTEND SYNTH_SCRIPT \
-  SYNTH_HIERARCHICAL SYNTH_ARGS ABC_AREA ADDER_MAP_FILE CLOCK_GATE_CELL ADDITIONAL_LIBS
+  SYNTH_HIERARCHICAL SYNTH_ARGS ABC_AREA ADDER_MAP_FILE CLOCK_GATE_CELL CLOCK_GATE_SYNC_RESET ADDITIONAL_LIBS
 TOP_KIT_VARS := DESIGN_NAME PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS \
   SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE SET_RC_TCL MAKE_TRACKS PLACE_SITE \
   TAP_CELL_NAME BANK_MACRO RESULT_MACRO
@@ -200,8 +208,13 @@ top-place: $(TOP)/3_place.odb
 
 # The result macros are clocked 10 ps ahead of the mean flop, as in the
 # partition, and each partition gate leads by the partition's own latency.
+# The branches to the set-aside pins are built from the fastest buffer, and
+# the partition gates are the strongest ICG of the same flavour: run 113's
+# BUFx12 (LVT) stages took 38 ps each and its ICGx2 75 ps.
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
-  CLOCK_REPEATER_SPACING=60 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
+  CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
+  PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
+  CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 
 $(TOP)/cts.settings: FORCE
@@ -241,11 +254,15 @@ $(TOP)/5_route.odb: $(TOP)/route.stamp
 
 $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 	$(call top_stamp,$(TOP)/5_route.odb $(BANK)/eco.settings constraints/exm.func.sdc \
-	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/open.tcl,,$(TOP_KIT_VARS) DONT_USE_CELLS \
-	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/open.tcl,$(TOP_ECO_SETTINGS), \
+	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=75 ECO_CLOCK_ROUNDS=2 \
+  ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
-	$(call top_stage,$(SCRIPTS)/eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS))
+	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
+	  $(TOP_ECO_SETTINGS))
 
 $(TOP)/finish.stamp: $(TOP)/5_3_eco.odb $(BANK)/finish.settings FORCE
 	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/finish.settings constraints/exm.func.sdc \

@@ -49,6 +49,10 @@ foreach bank [instances_of $::env(BANK_MACRO)] {
   lassign [spine_edges] spine_left spine_right
   set gate_x [expr {abs($pin_x / double($dbu) - $spine_left) < 1.0 ? $pin_x + 4 * $dbu : $pin_x - 4 * $dbu}]
   place_at $gate $gate_x $pin_y
+  # The partition's clock pin is 15.8 fF. Run 113's ICGx2 took 75 ps into it
+  # with a 130 ps slew at SS; the strongest gate of the kit's fastest flavour
+  # is given instead.
+  $gate swapMaster [[ord::get_db] findMaster $::env(PARTITION_GATE_CELL)]
   lappend gate_pins [set_aside [$gate findITerm CLK]]
 }
 puts "cts: [llength $macro_pins] macro and [llength $gate_pins] partition gate clock pins set aside"
@@ -69,6 +73,36 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Port buffer
+# ----------------------------------------------------------------------------
+
+# One strong buffer beside the clock port drives the register tree's root
+# and, below, the branches. In run 113 the port itself drove the tree and
+# seven branches: with the SDC's BUFx4 driver, the port net reached the
+# branches 38 ps late with a 96 ps slew at SS.
+set port_net [$block findNet $::env(CLOCK_PORT)]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads $iterm
+  }
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] clkbuf_port]
+set port_tree [odb::dbNet_create $block clknet_port]
+$port_tree setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_tree
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_tree
+set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+place_at $port_buffer [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {[$port_box yMax] + 2 * $dbu}]
+puts "cts: port buffer $::env(CLOCK_ROOT_BUFFER) drives [llength $port_loads] loads of $::env(CLOCK_PORT)"
+detailed_placement
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -109,7 +143,7 @@ puts [format "cts: mean flop arrival %.1f ps at SS, partition latency %.1f ps, g
 # Branches for the set-aside pins
 # ----------------------------------------------------------------------------
 
-set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
 set root [$block findNet [lindex [lindex $macro_pins 0] 1]]
 
 # Every pin gets a branch of two buffers: one at a tap of the register
@@ -199,19 +233,24 @@ proc chain_repeaters {name tap_buffer branch_buffer} {
   $input connect $net
 }
 
-# Two rounds: the first measures each branch from an estimate of 80 ps,
-# the second moves the tap with the measured branch delay. A gate's branch
-# counts to the gate's output, the partition's clock pin.
+# Three rounds: the first measures each branch from an estimate of 80 ps,
+# the next two move the tap with the branch delay last measured, since a
+# new tap changes the branch's length. A gate's branch counts to the
+# gate's output, the partition's clock pin.
 set branch_delay [dict create]
 foreach entry $branches {
   dict set branch_delay [lindex $entry 0] 80.0
 }
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   foreach entry $branches {
     lassign $entry name tap_buffer iterm target path
     set chosen ""
     foreach step $path {
       lassign $step net arrival
+      # The port net keeps the port buffer as its only load.
+      if {[$net getName] eq $::env(CLOCK_PORT)} {
+        continue
+      }
       set miss [expr {abs($arrival + [dict get $branch_delay $name] - $target)}]
       if {$chosen eq "" || $miss < $chosen_miss} {
         set chosen $net

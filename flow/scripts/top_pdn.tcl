@@ -103,8 +103,11 @@ foreach net {VDD VSS} {
 # where the row and column numbers add up to an even number and VSS where
 # they add up to an odd one, so each rail has a bump every 50 um in x and
 # y. Only bumps whose footprint lies wholly on the die are kept. Each bump
-# feeds the grid at the M9 straps of its own net that pass under its
-# footprint, one point per strap at the bump's centre line.
+# feeds the grid over its footprint: on each M9 strap of its own net that
+# passes under it, a row of points one strap width apart covers the strap's
+# length under the bump. One point per strap at the bump's centre line read
+# 3.25% of drop on VDD (run 113), since all of a bump's current then left
+# through a single strap width.
 set bump_pitch 25.0
 set bump_size  16.0
 set die [$block getDieArea]
@@ -121,6 +124,7 @@ foreach net {VDD VSS} {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
         dict lappend straps $net [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        set strap_width [expr {double([$wire xMax] - [$wire xMin]) / $dbu}]
       }
     }
   }
@@ -135,9 +139,13 @@ for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
     set x [expr {$centre_x + $column * $bump_pitch}]
     set y [expr {$centre_y + $row * $bump_pitch}]
     set points {}
+    set steps [expr {int(floor($bump_size / $strap_width))}]
     foreach strap [lsort -real -unique [dict get $straps $net]] {
       if {abs($strap - $x) <= $bump_size / 2} {
-        lappend points [format "%.3f %.3f" $strap $y]
+        for {set step 0} {$step < $steps} {incr step} {
+          set point_y [expr {$y - $bump_size / 2 + ($step + 0.5) * $bump_size / $steps}]
+          lappend points [format "%.3f %.3f" $strap $point_y]
+        }
       }
     }
     if {![llength $points]} {

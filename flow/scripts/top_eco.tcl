@@ -1,0 +1,111 @@
+# ============================================================================
+# top_eco.tcl : the top's ECO stage, eco.tcl with two additions
+# ============================================================================
+
+# The partition runs eco.tcl as it stands. At the top, the ECO's
+# repair_design, which eco.tcl calls once the extracted timing shows a miss,
+# is preceded by a clock driver upsizing and given a slew margin.
+#
+# Clock slew: after run 113's ECO, sign-off found 33 register clock pins
+# over the 60 ps clock slew limit at TT, the worst at 96 ps, on leaf nets of
+# the register tree and of the gates that synthesis inferred. Each driver
+# of a register clock pin whose extracted slew at SS exceeds
+# ECO_CLOCK_SLEW_PS takes the next size of its own kind, up to
+# ECO_CLOCK_ROUNDS times, and the sinks still over it then move to a
+# buffer of their own; the wires are routed again with all others.
+#
+# Data slew: the resizer judges slew on the global route's estimate, which
+# reads lower than sign-off's extraction at SS: after run 113's ECO, 62
+# pins were still over the 320 ps limit, the worst at 397 ps. repair_design
+# therefore aims ECO_SLEW_MARGIN percent below the limit.
+
+set ::clock_driver_ladders {
+  {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+}
+
+proc next_clock_driver {master} {
+  foreach ladder $::clock_driver_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+proc upsize_clock_drivers {} {
+  for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
+    # A swapped master leaves the slews stale until timing is found again.
+    sta::find_timing
+    set drivers [dict create]
+    set over 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+        continue
+      }
+      incr over
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set next [next_clock_driver [get_property $inst ref_name]]
+      if {$next ne ""} {
+        replace_cell $inst $next
+        incr resized
+      }
+    }
+    puts "eco: clock round $round, $over register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS, $resized of [dict size $drivers] drivers upsized"
+    if {!$resized} {
+      break
+    }
+  }
+}
+
+# A leaf whose sinks stay over the bar once its driver is the largest is
+# slow by its wire. Its slow sinks then move to a new buffer at their
+# centre, so that their wire is short.
+proc split_slow_clock_leaves {} {
+  sta::find_timing
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set index 0
+  set moved 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_LEAF_BUFFER) -load_pins $pins \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name clkbuf_eco_leaf_$index -net_name clknet_eco_leaf_$index
+    incr index
+    incr moved $count
+  }
+  puts "eco: $moved register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS moved from $index leaf nets to a buffer of their own"
+}
+
+rename repair_design repair_design_without_margin
+proc repair_design {args} {
+  upsize_clock_drivers
+  split_slow_clock_leaves
+  repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN) {*}$args
+}
+
+source [file join [file dirname [info script]] eco.tcl]
