@@ -229,7 +229,11 @@ $(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP)/cts.settings FORCE
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call top_stage,$(SCRIPTS)/top_cts.tcl,4_cts,PLACE_ODB=$(TOP)/3_place.odb $(TOP_CTS_SETTINGS))
 
-TOP_ROUTE_SETTINGS := MIN_CLOCK_LAYER=M4 LAYER_ADJUSTMENT=0.15 SETUP_MARGIN=10 HOLD_MARGIN=15 \
+# Global route derates every layer by LAYER_ADJUSTMENT. Run 113 routed at
+# 0.15. On run 114's placement 0.15 took 13 extra iterations to clear the
+# overflow (600,378 um of wire), and the incremental route after repair had
+# not ended after 50 minutes; 0.10 took 4 iterations and 553,287 um.
+TOP_ROUTE_SETTINGS := MIN_CLOCK_LAYER=M4 LAYER_ADJUSTMENT=0.10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   DETAILED_ROUTE_ITERATIONS=64
 
 $(TOP)/route.settings: FORCE
@@ -257,8 +261,10 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/open.tcl,$(TOP_ECO_SETTINGS), \
 	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
+# The top's ECO routes globally at the top's own layer adjustment, which
+# follows the partition's settings in the command line and so replaces them.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=75 ECO_CLOCK_ROUNDS=2 \
-  ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L
+  ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
