@@ -4,10 +4,10 @@ Villena-EXM design review
 
 .. sectnum::
 
-The plan was reviewed before design work by readers who had no part in it and
-worked concrete cases through it: ordinary operation, limits, errors and mode
+The findings below come from the design review of the plan, which worked
+concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the area, timing, clock and power budgets. A second reading of
-the plan against the requirements added cases S1 to S4. Each finding below was
+the plan against the requirements added cases S1 to S4. Each finding was
 fixed in the plan or the specification, and each names the testbench run,
 model or flow run that covers it. No requirement was eased.
 
@@ -34,8 +34,12 @@ R4   medium   Result macros flush with the north edge reach below    Result macr
               the die centre and leave the merge logic far and       mid-height, with pins facing a central column that     of the I to B1 and B5 to C paths,
               uneven from the four port groups.                      holds issue, capture, merge and the lock table.        runs/
 R5   medium   With one feed point per bump the top's share of IR     0.4% in the partition and 1.6% at the top; feed points signoff ir at both levels, with the
-              drop is missed and the total exceeds 2%.               over each bump's footprint on M9 at a pitch of at      bump plan of the integration notes
-                                                                     most 50 um per rail.
+              drop is missed and the total exceeds 2%.               over each bump's footprint on M9 at a pitch of at      bump plan of the integration notes:
+                                                                     most 50 um per rail.                                   partition 0.24% (run 011); top 3.25%
+                                                                                                                            in run 113 (missed), one point a strap
+                                                                                                                            and partition straps as single pins;
+                                                                                                                            footprint points and pin pieces in run
+                                                                                                                            114, not yet judged
 R6   high     After a core reset every partition gate closes, so the Each partition gate is enabled while the partition's   Four-state reset simulation
               registered partition reset falls when no edge reaches  reset is asserted and during a clearing sweep.         (make sim-reset); bench run
                                                                                                                             core_reset
@@ -44,7 +48,7 @@ R7   high     A seed or mask written during traffic moves keys to    Seeds and m
               other buckets, so they miss and are stored twice; a    clearing sweep that software requests, with both
               104-bit mask takes seven ring writes.                  readies low.
 R8   high     Three of four way macros in a row facing the spine     Way macros in face-to-face pairs (MY and R0) around    Routed and signed-off partition,
-              have their pins against a neighbour's back, with no    channels of 8.9 um that hold the compare and           run 010
+              have their pins against a neighbour's back, with no    channels of 8.9 um that hold the compare and           runs 010 and 011
               access and no room for the compare logic.              correction logic.
 ==== ======== ====================================================== ====================================================== ======================================
 

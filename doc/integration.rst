@@ -62,12 +62,28 @@ each 2048x39 macro at 4 mW.
 The block is fed from the bump array in the following plan. Bumps of 16 um
 stand on a 25 um checkerboard centred on the die, alternating between VDD
 and VSS, so each rail has a bump every 50 um in both directions: 83 VDD and
-82 VSS bumps on the first die, and 85 VDD and 84 VSS on the present one of
-354.24 x 330.48 um. Each bump feeds its own net's M9 straps inside its
-footprint. The flow writes the list of feed points with the top's power grid
+82 VSS bumps on the first die, and 85 VDD and 84 VSS on the dies of
+354.24 x 330.48 um and 352.08 x 330.48 um. Each bump feeds its own net's M9
+straps over its whole footprint: on each strap of its net that passes under
+it, ten points one strap width (1.6 um) apart cover the strap's 16 um under
+the bump. The flow writes the list of feed points with the top's power grid
 (``build/flow/exm/reports/bump_feeds.txt``), and ``make bump-sources`` turns
 it into ``signoff/exm_bumps.toml``, from which the sign-off drop analysis of
-the top takes its sources.
+the top takes its sources. Run 113 took one point per strap at the bump's
+centre line, so that each bump's current left through a single strap
+width.
+
+The drop analysis draws a hardened block's current at the centre of each
+rectangle of its supply pins. With each M6 strap of the partition given as
+one rectangle, the partition's 60 mW was drawn at 29 points on its vertical
+centre line: in run 113's sign-off files (``ir/VDD.voltage.csv`` and
+``ir/VDD.current.csv``) the worst drop, 3.25%, stood at the four partitions'
+pin nodes, the top's own cells read at most 1.1%, and the current ran along
+each M6 strap to its middle. The partition's abstract therefore gives each
+M6 supply strap as abutting pieces of 5.4 um, two of the partition's M5
+pitches, where its own grid takes the current down. The pieces cover the
+same metal as the straps, and the top's grid makes the same V6 vias on
+them, all of full size (1,904 on VDD, as before).
 
 Hand-off views
 ==============
@@ -79,7 +95,8 @@ top is built from and judged with. They are listed in the following table.
 =========================== ==================================================
 File                        Contents
 =========================== ==================================================
-``exm_bank.lef``            abstract, pins on M4, occupied layers bloated
+``exm_bank.lef``            abstract, signal pins on M4, supply straps on M6 in
+                            pieces of 5.4 um, occupied layers bloated
 ``exm_bank_slow.lib``       timing model at SS, from the extracted SPEF
 ``exm_bank_typical.lib``    timing model at TT
 ``exm_bank_fast.lib``       timing model at FF

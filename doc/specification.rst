@@ -321,7 +321,12 @@ enable passes the edges that load B1 to B5 of every operation, up to edge 7
 for one issued at edge 2. The ``res_*`` registers hold their last value while
 the partition clock is stopped, so the top reads them only in the cycle in
 which it expects an answer. Registers with an enable inside each level are
-gated by clock gates that synthesis infers.
+gated by clock gates that synthesis infers. At the top, a register whose
+synchronous reset acts whatever its enable (the configuration registers,
+the counters and the seeds) is gated too: synthesis gives it the enable
+"enable or reset", under which the reset is loaded as before, so that it
+shares a gate with the registers of the same enable. Run 113 left 2,321
+such registers ungated, and the idle power was 16.5% of the load at TT.
 
 Floorplan and clocking
 ======================
@@ -347,11 +352,13 @@ the R0 copy, gathered towards its south-west corner, next to the logic.
 
 The top outline is derived from the partitions. Its core height is twice the
 partition height plus the plain channel of 10.8 um between the north and
-south partitions, 326.16 um. The spine holds 4,340 um2 of the top's cells and
-three result macros of 3,387 um2 each, and at 52% it needs 85.5 um of width,
-rounded up to 86.40 um. The die is 354.24 x 330.48 um, an aspect of 1.07
-(run 109). The three result macros (20.33 x 166.6 um) stand in one row across
-the spine, centred on mid-height, 6.32 um apart. The west one is R180 and the
+south partitions, 326.16 um. The spine holds 3,973 um2 of the top's cells
+and three result macros of 3,387 um2 each, and at 52% it needs 83.3 um of
+width, rounded up to 84.24 um. The die is 352.08 x 330.48 um, an aspect of
+1.07 (run 114; 354.24 um wide in runs 109 to 113, with 4,340 um2 of cells
+before the reset registers were gated). The three result macros (20.33 x
+166.6 um) stand in one row across the spine, centred on mid-height, 5.78 um
+apart. The west one is R180 and the
 others MX, so the west and middle macros face each other across the west
 half-column and the east macro faces the east half-column. Issue, capture,
 merge and the lock table sit in these columns at mid-height.
@@ -362,9 +369,9 @@ The placement of the four copies is listed in the following table.
 Instance  Corner      Orientation   Lower-left corner (um)
 ========= =========== ============= =========================
 u_bank0   north-west  MY            2.16, 170.64
-u_bank1   north-east  R0            220.32, 170.64
+u_bank1   north-east  R0            218.16, 170.64
 u_bank2   south-west  R180          2.16, 2.18
-u_bank3   south-east  MX            220.32, 2.18
+u_bank3   south-east  MX            218.16, 2.18
 ========= =========== ============= =========================
 
 The first outline had a logic strip of 14 um beside a row of 10 um channels,
@@ -405,10 +412,17 @@ sits in the spine beside that partition's clock pin, so the tree to the four
 corners is still when the matcher is idle. The tree builder would put the
 gates and the result macros on a macro tree of their own, so their clock
 pins are taken off the net before the register tree is built and hung on it
-afterwards, each through a branch of two buffers at the tap that best meets
-its target. A result macro's target is 10 ps ahead of the mean flop, and a
-partition gate's target leads the mean flop by the partition's own mean
-register latency, which its timing views state (242.9 ps at SS). Scan flops replace every
+afterwards, each through a branch of buffers at the tap that best meets
+its target, with a repeater every 80 um. A result macro's target is 10 ps
+ahead of the mean flop, and a partition gate's target leads the mean flop
+by the partition's own mean register latency, which its timing views state
+(242.6 ps at SS). The clock port drives a single BUFx16f buffer beside it,
+which drives the register tree's root and the branches. The branches are
+built of BUFx12f buffers of the fastest threshold flavour, and the four
+partition gates are ICGx5 cells of the same flavour, since the partition's
+clock pin is 15.8 fF: in run 113, with the port driving the tree and seven
+branches, BUFx12 stages of the low threshold and ICGx2 gates, the gates
+ended 40 to 170 ps behind their target. Scan flops replace every
 flip-flop. The partition has four chains of 505 or 506 flops, stitched by
 location, and the top has four chains of ``clk`` registers and one of
 ``ring_clk`` registers. Each partition's chains are brought to top-level
@@ -459,6 +473,20 @@ The plan gives the top 16,000 cells of its own. The first synthesis of the top
 gave 26,542 cells of its own, with the partitions as macros, and the planned
 size of the top is corrected to that count. The locked ceiling of 32,000
 cells still holds.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a323897. The last change before freeze made
+the partition's two assertions wait for a first reset, which the top's
+gate-level runs from random starts needed (run 113); synthesis drops the
+assertions, and the partition's netlist stayed the same byte for byte. The
+idle power needed no RTL change: synthesis gates the top's registers whose
+reset acts over their enable (section "Clocks, resets and gating"). At
+freeze, 53% and 52% give a partition of 131.76 x 157.68 um (core 127.44 x
+153.36 um) and a die of 352.08 x 330.48 um with a spine of 84.24 um (run
+114), and these outlines become limits. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 Verification
 ============
@@ -1123,16 +1151,25 @@ The following weaknesses of the RTL are known and are not removed.
 The implementation of the first full pass leaves the following misses,
 each with its figure in the README and in the pending list.
 
-- The partition clocks arrive 40 to 170 ps after the top's balance point,
-  because the clock enters on the south edge and the branches to the
-  partition gates at mid-height are long. The skew across the levels and a
-  flat hold miss of 4.3 ps at FF follow from it.
-- The top's own tree takes 433 ps at SS, and hold repair put a buffer on
-  nearly every scan input (5,695 in all), because the chains are stitched
-  by placement before the tree and neighbours sit on different branches.
-- The idle power is 16.5% of full load at TT, above the 15% bound, because
-  the configuration registers and counters of the top are not clock gated.
-- The partition's RTL assertions are judged from random starts when the top
-  simulates the partition as RTL, and fire before the top's reset reaches
-  it.
+- In run 113 the partition clocks arrived 40 to 170 ps after the top's
+  balance point, because the branches to the partition gates were slow
+  (a port net of 96 ps slew, 38 ps a branch stage, 75 ps in the gate). The
+  skew across the levels and a flat hold miss of 4.3 ps at FF followed. Run
+  114's tree ends the gates 4 to 15 ps behind their target; the checks
+  across levels have not yet been run on it.
+- The top's own tree takes 433 ps at SS in run 113 and 478.5 ps in run 114,
+  since the tree builder balances the gated subtrees against the ungated
+  flops with delay buffers at the root. Hold repair put a buffer on nearly
+  every scan input (5,695 and 7,357), because the chains are stitched by
+  placement before the tree and neighbours sit on different branches.
+- The idle power was 16.5% of full load at TT in run 113, above the 15%
+  bound, with the top's configuration registers and counters ungated. Run
+  114 gates them; the ratio has not yet been measured on it.
+- Global placement of run 114's netlist diverges at a density of 0.80, for
+  a reason not found. At 0.90 the placer stops the divergence, but cells
+  pack to 86% of the free area above the north end of the gap between the
+  middle and east result macros, and detailed routing did not converge
+  there.
+- Three RTL registers only ever load a constant bit, and synthesis replaces
+  them by the constant, which the RTL match of sign-off does not pair.
 

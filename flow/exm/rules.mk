@@ -270,12 +270,18 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
 	  $(TOP_ECO_SETTINGS))
 
-$(TOP)/finish.stamp: $(TOP)/5_3_eco.odb $(BANK)/finish.settings FORCE
-	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/finish.settings constraints/exm.func.sdc \
+# The finish stage takes the ECO's database. With TOP_ECO=0 it takes the
+# routed one and the ECO stage is left out, as in run 114, whose detailed
+# route alone took most of the session.
+TOP_ECO ?= 1
+TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb)
+
+$(TOP)/finish.stamp: $(TOP_FINISH_INPUT) $(BANK)/finish.settings FORCE
+	$(call top_stamp,$(TOP_FINISH_INPUT) $(BANK)/finish.settings constraints/exm.func.sdc \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/flow_checks.tcl,,SDC_FILE)
 
 $(TOP)/6_final.odb: $(TOP)/finish.stamp
-	$(call top_stage,$(SCRIPTS)/finish.tcl,6_final,ROUTE_ODB=$(TOP)/5_3_eco.odb \
+	$(call top_stage,$(SCRIPTS)/finish.tcl,6_final,ROUTE_ODB=$(TOP_FINISH_INPUT) \
 	  FINAL_DEF=$(TOP)/6_final.def FINAL_NETLIST=$(TOP)/6_final.v $(FINISH_SETTINGS))
 
 # The top's GDS takes the partition's and streams the result macros empty,

@@ -12,108 +12,148 @@ SystemVerilog to GDS on both levels.
 
 <img src="runs/exm_route.png" alt="routed top level" width="360"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The partition `exm_bank` is signed off (SIGNOFF PASS, run 010). The top `exm`
-is routed to GDS and its whole sign-off run is recorded, but it is **not
-signed off**: gate-level simulation, the RTL match, setup by 14.2 ps at SS,
-slew, clock slew and static IR drop fail, and the own checks find the partition clocks late
-against the top's and the idle power over its bound. Every miss is listed
-in `signoff/pending` with its figure and in the sections below. The RTL is
-not yet frozen.
+The partition `exm_bank` is signed off (SIGNOFF PASS, runs 010 and 011).
+The top `exm` is **not signed off**. Its last whole sign-off run is that of
+run 113 (routed to GDS, SIGNOFF FAIL with 23 checks passed). Run 114
+rebuilt the top with the fixes that run 113's reports called for (gated
+reset registers, partition gates balanced against the partitions' latency,
+bump feeds over their footprints, the partition's supply pins in pieces)
+and reached detailed routing, which had not converged when this hand-off
+was written (see Open). Every miss is listed in `signoff/pending` with its
+figure and in the sections below. The RTL is frozen at commit `a323897`.
 
 ## Targets
 
-Figures come from the runs named in the last column (records under `runs/`),
-built with the flow scripts of commit `ad6f991` and the RTL of commit
-`8dc919e`. Sign-off figures are those of `signoff run` (version 1.6d), with
-extracted parasitics, both modes and the SS, TT and FF corners, and the own
-checks ran on both levels' final netlists and extracted SPEF.
+Figures come from the runs named in the last column (records under `runs/`).
+Runs 010, 011 and 113 were built with the flow scripts of commit `ad6f991`
+and the RTL of commit `8dc919e`, except that run 011 judged the RTL of
+`a323897`. Run 114 was built with the scripts of commit `8a9443a` and the
+RTL of `a323897`. Sign-off figures are those of `signoff run` (version
+1.6d), with extracted parasitics, both modes and the SS, TT and FF corners,
+and the own checks of run 113 ran on both levels' final netlists and the
+flow's extracted SPEF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted | 010 |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -14.2 ps, 2 endpoints, sign-off (missed) | 113 |
-| Hold at FF | at least 0 in both modes | partition +6.2 ps, top +3.8 ps, sign-off | 010, 113 |
+| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted | 010, 011 |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -14.2 ps, 2 endpoints, sign-off (missed); run 114 -56.6 ps at global route | 113, 114 |
+| Hold at FF | at least 0 in both modes | partition +6.2 ps, top +3.8 ps, sign-off; run 114 +13.8 ps at global route | 010, 113, 114 |
 | Flat timing across both levels | setup and hold met | setup -14.2 ps at SS, hold -4.3 ps at FF (missed) | 113 |
-| Clock skew at port registers across levels | at most 47 ps | up to 177 ps at SS, 89 ps at FF (missed) | 113 |
+| Clock skew at port registers across levels | at most 47 ps | up to 177 ps at SS, 89 ps at FF (missed); run 114's partition gates end 4 to 15 ps behind their target after the tree (flow estimate, not the check) | 113, 114 |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
-| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | sim-latency, 113 |
+| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | sim-latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in banks 0 to 3 | sim-latency |
-| Coverage, lines and branches | at least 90% each | top 100% and 100%, partition 100% and 100% | sign-off 010, 113 |
+| Coverage, lines and branches | at least 90% each | top 100% and 100%, partition 100% and 100% | sign-off 011, 113 |
 | Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | 113 |
-| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 010 |
-| Gate-level simulation | every run from every start | partition 10 of 10, top 0 of 24 (missed) | 010, 113 |
+| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 011 |
+| Gate-level simulation | every run from every start | partition 10 of 10; top 0 of 24 in run 113 (missed), fix in the partition's assertions, not yet judged at the top | 011, 113 |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | 010 |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 26,572 at synthesis, 35,031 placed with 5,695 hold buffers | 113 |
-| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | check-levels, 113 |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 26,572 at synthesis, 35,031 placed with 5,695 hold buffers; run 114: 22,222 at synthesis (Yosys count), 7,357 hold buffers after the tree | 113, 114 |
+| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5%; run 114 spine 51.4% (floorplan stage) | check-levels 113, 114 |
 | Channel between partitions | at most 12 um, plain | 10.78 um, no cell | check-levels, 113 |
-| Outline | near square | die 354.24 x 330.48 um, aspect 1.07 | check-levels, 113 |
+| Outline | near square | die 354.24 x 330.48 um, aspect 1.07; run 114 352.08 x 330.48 um, aspect 1.065 | check-levels 113, 114 |
 | SLVT share | at most 35% | partition 10.4%, top 5.0%, all 8.4% | check-levels, 113 |
 | Static IR drop | 0.4% partition, 1.6% top | partition 0.24%, top VDD 3.25%, VSS 2.50% (missed) | 010, 113 |
 | Idle to load power, standard cells | at most 15% | 16.5% at TT, 19.3% at SS (missed) | idle-power, 113 |
 | Scan shift through every chain | every chain, both levels | 4 and 21 chains, 14,748 flops | sim-scan, 113 |
 | Reset, four-state | no unknown control output | 87 signals known | sim-reset |
-| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean on the 245 windows that the deck drew of 1,224 | 010, 113 |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF FAIL, 23 checks passed, gatesim, rtl, slack, electrical, clocks and ir failed (missed) | 010, 113 |
+| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean on the 245 windows that the deck drew of 1,224 (113); run 114 detailed route not converged (see Open) | 010, 113, 114 |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF FAIL, 23 checks passed, gatesim, rtl, slack, electrical, clocks and ir failed (missed) | 011, 113 |
 
 ## Closed and open
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
-ways; the testbenches of both levels, with coverage at 100% and the mutant
-bars met on both levels, in CI; one SDC per mode and level; the partition
-from synthesis through scan, floorplan, power grid, placement, clock tree,
-routing, an ECO stage on the routed database, fill and GDS to SIGNOFF PASS
-(run 010), with its hand-off views (abstract, Liberty at SS, TT and FF, each
-written in a session of its own, netlist, SPEF, SDC and GDS); the top from
-the partition's views through the same stages to GDS (run 113), with the
-result macros and partition gates hung on its register tree, routing on M1
-to M7 and the bump feed points as the sign-off sources; the near-square die;
+ways, frozen at `a323897`; the testbenches of both levels, with coverage at
+100% and the mutant bars met on both levels, in CI; one SDC per mode and
+level; the partition from synthesis through scan, floorplan, power grid,
+placement, clock tree, routing, an ECO stage on the routed database, fill
+and GDS to SIGNOFF PASS (runs 010 and 011), with its hand-off views
+(abstract, Liberty at SS, TT and FF, each written in a session of its own,
+netlist, SPEF, SDC and GDS); the top from the partition's views through the
+same stages to GDS and a whole sign-off run (run 113); the near-square die;
 the own simulations (reset, issue-to-hit per bank, scan shift through every
 chain) and the own checks (flat timing, level checks, idle power), each seen
 failing on a bad input; the whole sign-off runs of both levels, recorded in
-`runs/signoff.csv`.
+`runs/signoff.csv`; the outlines at freeze.
+
+Changes of run 114, built and seen to act up to global routing:
+
+- The partition's assertions wait for a first reset (`a323897`), the fix
+  for the top's gate-level runs of run 113, which all stopped at the first
+  edge from random and all-ones starts. The partition's whole sign-off run
+  passes again with it (run 011); the top's gate-level runs are not yet
+  judged with it.
+- Synthesis gates the top's registers whose synchronous reset acts over
+  their enable, on "enable or reset": 197 clock gates in place of 102, and
+  2,318 more registers behind a gate, for the idle power.
+- The partition gates end 239.7 to 251.1 ps after the port against a
+  target of 235.9 ps after the tree (run 113: 231 to 361 against 190.4), by
+  a port buffer, SLVT branch buffers every 80 um, ICGx5 SLVT gates and a
+  third tap round.
+- The bump feed points cover each bump's 16 um footprint, and the
+  partition's abstract gives its M6 supply straps in pieces of 5.4 um, so
+  that the top's drop analysis draws the partition's current along the
+  straps and not at their middles.
+- The top's ECO stage (`top_eco.tcl`) upsizes and splits the clock leaves
+  over 75 ps at SS and repairs slew with a 20% margin. It has not run yet.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top gate-level simulation: the partition's RTL assertion
-  `read_select_onehot` fires from random starts in the cycles before the
-  top's reset reaches the partition, so every run fails from three of the
-  four starts. The assertion needs to hold only after the partition's first
-  reset.
-- Top RTL match: 46 of 6,709 registers unmatched or different against the
-  RTL, most of them stage A registers that synthesis left without their
-  names, and `u_ring_node.delay_access` reported different. Equivalence with
-  the synthesized netlist passes, and the gate-level runs from a start of
-  zeros pass.
-- Top setup at SS, -14.2 ps on two endpoints (`insert_key[53]` to
-  `u_insert.word_check[7]`), and 62 pins over the 320 ps slew limit after
-  the ECO stage.
-- Top clock slew at TT: 96 ps against 60 ps on 33 register clock pins.
-- Top static IR drop: VDD 3.25% and VSS 2.50% against 1.6%, worst inside the
-  partitions' footprint, with the bumps of the integration notes.
-- Partition clocks late against the top: the gate branches from the clock
-  port at the south edge take 230 to 360 ps against a target of 190 ps, so
-  the skew at the port registers across the levels reaches 177 ps at SS,
-  and flat hold at FF misses by 4.3 ps on `cfg_seed[19]` into `u_bank0`.
-- Idle power: 16.5% of full load at TT. About 2,500 of the top's registers
-  (configuration registers and counter values) take the clock ahead of
-  every clock gate. Gating them is the RTL change that the report calls for,
-  after which the RTL is to be frozen.
-- The top's tree is 433 ps long at SS, and hold repair added 5,695 buffers,
-  nearly one on every scan input; stitching the chains by leaf net after the
-  tree would remove most of them.
+- Run 114's detailed routing had 77 violations left after 13 iterations,
+  all in one window of 24 x 18 um above the north end of the gap between
+  the middle and east result macros, where global placement at a density
+  of 0.90 packed cells to 86% of the free area. The density was raised
+  from 0.80 because global placement diverged at 0.80 on run 114's netlist
+  and narrower spine, and why it diverges is not known. A soft blockage
+  over the mouths of the macro gaps, or a cure for the divergence at 0.80,
+  is the next step. Until then, run 113 stands for the top.
+- Top gate-level simulation: 0 of 24 in run 113; the fix is built into
+  run 114 but not yet judged at the top.
+- Top RTL match: 46 of 6,709 registers unmatched or different in run 113.
+  Three RTL registers that only ever load a constant bit
+  (`u_insert.word_data[107]`, the valid bit, and bit 0 of
+  `ring_response_status` and of `u_ring_node.result_status`) have no
+  partner in the netlist, since synthesis replaced them by the constant,
+  and 11 netlist registers kept no RTL name. The unmatched stage A
+  registers and `u_ring_node.delay_access` are read as following from
+  these, which is not yet shown. Equivalence with the synthesized netlist
+  passes, and the gate-level runs from a start of zeros pass.
+- Top setup at SS, -14.2 ps on two endpoints, and 62 pins over the 320 ps
+  slew limit after run 113's ECO stage; run 114 stood at -56.6 ps at global
+  route, on the reset tree into eight `cfg_mask` registers, for its ECO
+  stage to mend.
+- Top clock slew at TT: 96 ps against 60 ps on 33 register clock pins
+  (run 113).
+- Top static IR drop: VDD 3.25% and VSS 2.50% against 1.6% (run 113), with
+  the worst drop at the partitions' pin nodes and at most 1.1% at the top's
+  own cells; the changes of run 114 address it and are not yet judged.
+- Partition clocks late against the top in run 113 (skew up to 177 ps at
+  SS, flat hold -4.3 ps at FF); balanced in run 114's tree, not yet judged.
+- Idle power 16.5% at TT and 19.3% at SS in run 113; run 114's gating not
+  yet judged.
+- Hold repair added 5,695 buffers in run 113 and 7,357 after run 114's
+  tree, nearly one on every scan input; stitching the chains by leaf net
+  after the tree would remove most of them.
 - Five top mutant survivors show at no port, and each stays listed in the
   specification's Verification section.
+- The own checks and the top's sign-off run need a final database of run
+  114; those of run 113 stand.
 
 ## RTL freeze
 
-The RTL is not frozen. It last changed in commit `8dc919e`, and two reports
-of this pass call for RTL changes: clock gating of the top's configuration
-registers and counters for the idle power, and the partition assertion that
-fails the top's gate-level simulation. The outlines that 53% and 52% give
-with the RTL of `8dc919e` are 131.76 x 157.68 um for the partition (core
-127.44 x 153.36 um) and 354.24 x 330.48 um for the die, and the clock gating
-adds little area, so the outline is expected to hold at freeze.
+The RTL is frozen at commit `a323897`. The reports of the first full pass
+called for two changes. The partition's two assertions now wait for a
+first reset (`a323897`), which the top's gate-level runs from random
+starts needed; synthesis drops them, and the partition's netlist is the
+same byte for byte. The idle power called for clock gating of the top's
+registers whose synchronous reset acts over their enable; that needed no
+RTL change, since synthesis now gates them on "enable or reset" (commit
+`46b8962`). At freeze, the outlines that 53% and 52% give are 131.76 x
+157.68 um for the partition (core 127.44 x 153.36 um) and 352.08 x 330.48
+um for the die (spine 84.24 um, run 114), and they become limits. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
 ## Building and testing
 
@@ -131,7 +171,7 @@ simulations and every own simulation on its bad input, and `signoff run
 |---|---|
 | `make` | both levels to GDS and the partition's hand-off views |
 | `make gds`, `make views` | the partition `exm_bank` to GDS, and its views under `build/flow/exm/bank_views` |
-| `make top-gds` | the top `exm` to `build/flow/exm/6_final.gds` |
+| `make top-gds` | the top `exm` to `build/flow/exm/6_final.gds`; with `TOP_ECO=0` the finish stage takes the routed database and the ECO stage is left out |
 | `make sim-reset`, `sim-latency`, `sim-scan`, `sim-bad` | the own simulations (`sim-scan` on the final netlists) |
 | `make flat-timing`, `check-levels`, `idle-power`, `checks-bad` | the own checks across both levels, after the sign-off runs |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
