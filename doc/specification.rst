@@ -1169,7 +1169,8 @@ each with its figure in the README and in the pending list.
   a reason not found. At 0.90 the placer stops the divergence, but cells
   pack to 86% of the free area above the north end of the gap between the
   middle and east result macros, and detailed routing did not converge
-  there.
+  there: 23 violations stayed, within 2 um of the two macros, where the gap
+  is 5.78 um on the present spine against 6.32 um on run 113's.
 - Three RTL registers only ever load a constant bit, and synthesis replaces
   them by the constant, which the RTL match of sign-off does not pair.
 

@@ -111,6 +111,10 @@ Iteration Violations
 12        93
 13        77
 14        88
+16        62
+18        47
+20        30
+21 to 24  23
 ========= ===========
 
 The report of iteration 10 put all 211 violations (end-of-line keep-outs,
@@ -119,13 +123,24 @@ x 176 to 200 um and y 244 to 262 um: over the north end of the 5.78 um gap
 between the middle and the east result macro. Global placement at 0.90
 had put 301 um2 of cells in the 350 um2 of free rows of that window (86%),
 where the wires that cross the macro row on M5 to M7 come down to the
-logic. The ECO stage, the finish stage, the sign-off run and the own checks
-were not run on run 114.
+logic. The report of iteration 20 put the last violations within 2 um of
+the two macros' edges (x 186.1 and 191.9 um), at y 244 to 259 um, on M2, M3
+and M5. The gap is 5.78 um wide on the spine of 84.24 um, against 6.32 um on
+run 113's spine of 86.40 um, with 1.08 um of halo on each side. The ECO
+stage, the finish stage, the sign-off run and the own checks were not run
+on run 114.
 
 Next steps
 ==========
 
-- A soft placement blockage over the mouths of the result macro gaps, or a
-  cure for the divergence of global placement at 0.80, then placement again.
+- A wider gap between the middle and east result macros (the spine's
+  width follows from 52%, and the four gaps are equal at present), then
+  placement and routing again.
+
+- A cure for the divergence of global placement at 0.80. A trial of the
+  place stage alone with soft blockages of 15 um over the eight mouths of
+  the result macro gaps (4 um wider than each gap) diverged at both 0.90
+  and 0.80, past the placer's own check, and stopped on GPL-0305 (an
+  invalid step length); it was not kept.
 - The top's ECO stage with the clock leaf repair, then the whole sign-off
   run and the own checks on run 114's changes.

@@ -19,7 +19,7 @@ rebuilt the top with the fixes that run 113's reports called for (gated
 reset registers, partition gates balanced against the partitions' latency,
 bump feeds over their footprints, the partition's supply pins in pieces)
 and reached detailed routing, which had not converged when this hand-off
-was written (see Open). Every miss is listed in `signoff/pending` with its
+was written (see Open); `runs/exm_place.png` shows its placement. Every miss is listed in `signoff/pending` with its
 figure and in the sections below. The RTL is frozen at commit `a323897`.
 
 ## Targets
@@ -100,14 +100,17 @@ Changes of run 114, built and seen to act up to global routing:
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Run 114's detailed routing had 77 violations left after 13 iterations,
-  all in one window of 24 x 18 um above the north end of the gap between
-  the middle and east result macros, where global placement at a density
-  of 0.90 packed cells to 86% of the free area. The density was raised
-  from 0.80 because global placement diverged at 0.80 on run 114's netlist
-  and narrower spine, and why it diverges is not known. A soft blockage
-  over the mouths of the macro gaps, or a cure for the divergence at 0.80,
-  is the next step. Until then, run 113 stands for the top.
+- Run 114's detailed routing had 23 violations left after 25 iterations,
+  the same count for the last four, all on M2, M3 and M5 within 2 um of the
+  edges of the middle and east result macros at the north end of the 5.78
+  um gap between them (86% of the free rows there held cells after
+  placement at a density of 0.90). The gap was 6.32 um on run 113's wider
+  spine. The density was raised from 0.80 because global placement
+  diverged at 0.80 on run 114's netlist and narrower spine, and why it
+  diverges is not known; soft blockages over the gap mouths made the
+  placer diverge at 0.90 too. A wider gap between the result macros and a
+  cure for the divergence are the next steps. Until then, run 113 stands
+  for the top.
 - Top gate-level simulation: 0 of 24 in run 113; the fix is built into
   run 114 but not yet judged at the top.
 - Top RTL match: 46 of 6,709 registers unmatched or different in run 113.
