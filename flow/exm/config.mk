@@ -105,15 +105,21 @@ export UPPER_STRAP_PITCH = 10.8
 # The spine's cells fill only about a quarter of its free rows. At a target
 # density of 0.60 global placement spread the held units over their whole
 # region, and the 32-bit counter and reset trees grew long enough to miss
-# setup. 0.80 kept each unit compact up to run 113. With the clock gates on
-# the reset registers and the spine 2.16 um narrower, global placement at
-# 0.80 diverged at an overflow of about 0.2 (the density penalty grew
-# without bound) and was not stopped; at 0.90 the placer found the
-# divergence and went back to its snapshot at an overflow of 0.15.
+# setup. 0.80 keeps each unit compact.
+#
+# With the clock gates on the reset registers and the spine 2.16 um
+# narrower (run 114), global placement diverged at an overflow of about 0.2
+# at every density tried (the density penalty grew without bound). At 0.90
+# the placer went back to a snapshot at an overflow of 0.15, and cells
+# packed to 86% of the free rows at the mouth of a result macro gap, where
+# detailed routing did not converge. A maximum step coefficient of 1.02
+# (the placer's default is 1.04) let the first placement at 0.80 converge
+# to an overflow of 0.10 in 1,089 iterations.
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.90
+export PLACE_DENSITY     = 0.80
+export GPL_MAX_PHI_COEF  = 1.02
 export UNIT_REGION_DEPTH = 32.4
 export CORE_SCAN_CHAINS  = 16 17 18 19
 export RING_SCAN_CHAIN   = 20

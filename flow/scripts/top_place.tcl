@@ -73,7 +73,7 @@ confine_units south $::env(SOUTH_UNITS) $left [$core yMin] $right $south_top
 # First placement and ports
 # ----------------------------------------------------------------------------
 
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $::env(PLACE_DENSITY) -max_phi_coef $::env(GPL_MAX_PHI_COEF)
 place_top_ports
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,7 @@ scan_stitch_top [list clk $::env(CORE_SCAN_CHAINS) ring_clk $::env(RING_SCAN_CHA
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -max_phi_coef $::env(GPL_MAX_PHI_COEF)
 
 # The regions guide global placement only. The legalizer takes every region
 # as a fence and could not place the unnamed logic that global placement
