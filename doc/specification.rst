@@ -1165,12 +1165,15 @@ each with its figure in the README and in the pending list.
 - The idle power was 16.5% of full load at TT in run 113, above the 15%
   bound, with the top's configuration registers and counters ungated. Run
   114 gates them; the ratio has not yet been measured on it.
-- Global placement of run 114's netlist diverges at a density of 0.80, for
-  a reason not found. At 0.90 the placer stops the divergence, but cells
-  pack to 86% of the free area above the north end of the gap between the
-  middle and east result macros, and detailed routing did not converge
-  there: 23 violations stayed, within 2 um of the two macros, where the gap
-  is 5.78 um on the present spine against 6.32 um on run 113's.
+- Global placement of run 114's netlist diverged at every density with the
+  placer's default step coefficient. At 0.90 the placer stopped the
+  divergence, but cells packed to 86% of the free area above the north end
+  of the gap between the middle and east result macros, and detailed
+  routing did not converge there: 23 violations stayed, within 2 um of the
+  two macros, where the gap is 5.78 um on the present spine against 6.32 um
+  on run 113's. With a maximum step coefficient of 1.02, placement at 0.80
+  converges and the window holds 67% cells (run 115); its detailed route
+  has not yet run.
 - Three RTL registers only ever load a constant bit, and synthesis replaces
   them by the constant, which the RTL match of sign-off does not pair.
 

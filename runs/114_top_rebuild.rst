@@ -95,7 +95,8 @@ Detailed route
 ==============
 
 Detailed routing on 12 threads brought the violations down as listed in
-the following table, and had not converged when this hand-off was written.
+the following table, and was stopped after 26 iterations, with 23
+violations left for the last five.
 
 ========= ===========
 Iteration Violations
@@ -114,7 +115,7 @@ Iteration Violations
 16        62
 18        47
 20        30
-21 to 24  23
+21 to 25  23
 ========= ===========
 
 The report of iteration 10 put all 211 violations (end-of-line keep-outs,
@@ -137,7 +138,8 @@ Next steps
   width follows from 52%, and the four gaps are equal at present), then
   placement and routing again.
 
-- A cure for the divergence of global placement at 0.80. A trial of the
+- A cure for the divergence of global placement at 0.80: a maximum step
+  coefficient of 1.02, which run 115 took. Before that, a trial of the
   place stage alone with soft blockages of 15 um over the eight mouths of
   the result macro gaps (4 um wider than each gap) diverged at both 0.90
   and 0.80, past the placer's own check, and stopped on GPL-0305 (an

@@ -18,8 +18,12 @@ run 113 (routed to GDS, SIGNOFF FAIL with 23 checks passed). Run 114
 rebuilt the top with the fixes that run 113's reports called for (gated
 reset registers, partition gates balanced against the partitions' latency,
 bump feeds over their footprints, the partition's supply pins in pieces)
-and reached detailed routing, which had not converged when this hand-off
-was written (see Open); `runs/exm_place.png` shows its placement. Every miss is listed in `signoff/pending` with its
+and reached detailed routing, which stopped at 23 violations by a result
+macro gap, where placement at a density of 0.90 had packed the cells. Run
+115 placed the same netlist again at 0.80, where global placement now
+converges, and reached global route with no overflow, setup +10.5 ps and
+hold +13.9 ps on the route's estimate; `runs/exm_place.png`
+shows its placement. Every miss is listed in `signoff/pending` with its
 figure and in the sections below. The RTL is frozen at commit `a323897`.
 
 ## Targets
@@ -28,7 +32,8 @@ Figures come from the runs named in the last column (records under `runs/`).
 Runs 010, 011 and 113 were built with the flow scripts of commit `ad6f991`
 and the RTL of commit `8dc919e`, except that run 011 judged the RTL of
 `a323897`. Run 114 was built with the scripts of commit `8a9443a` and the
-RTL of `a323897`. Sign-off figures are those of `signoff run` (version
+RTL of `a323897`, and run 115 with the scripts of `8fc8ac5` from run 114's
+floorplan. Sign-off figures are those of `signoff run` (version
 1.6d), with extracted parasitics, both modes and the SS, TT and FF corners,
 and the own checks of run 113 ran on both levels' final netlists and the
 flow's extracted SPEF.
@@ -36,10 +41,10 @@ flow's extracted SPEF.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted | 010, 011 |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -14.2 ps, 2 endpoints, sign-off (missed); run 114 -56.6 ps at global route | 113, 114 |
-| Hold at FF | at least 0 in both modes | partition +6.2 ps, top +3.8 ps, sign-off; run 114 +13.8 ps at global route | 010, 113, 114 |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -14.2 ps, 2 endpoints, sign-off (missed); run 115 +10.5 ps at global route | 113, 115 |
+| Hold at FF | at least 0 in both modes | partition +6.2 ps, top +3.8 ps, sign-off; run 115 +13.9 ps at global route | 010, 113, 115 |
 | Flat timing across both levels | setup and hold met | setup -14.2 ps at SS, hold -4.3 ps at FF (missed) | 113 |
-| Clock skew at port registers across levels | at most 47 ps | up to 177 ps at SS, 89 ps at FF (missed); run 114's partition gates end 4 to 15 ps behind their target after the tree (flow estimate, not the check) | 113, 114 |
+| Clock skew at port registers across levels | at most 47 ps | up to 177 ps at SS, 89 ps at FF (missed); the partition gates end 4 to 15 ps (run 114) and 2 to 14 ps (run 115) behind their target after the tree (flow estimate, not the check) | 113, 114, 115 |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | sim-latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in banks 0 to 3 | sim-latency |
@@ -57,7 +62,7 @@ flow's extracted SPEF.
 | Idle to load power, standard cells | at most 15% | 16.5% at TT, 19.3% at SS (missed) | idle-power, 113 |
 | Scan shift through every chain | every chain, both levels | 4 and 21 chains, 14,748 flops | sim-scan, 113 |
 | Reset, four-state | no unknown control output | 87 signals known | sim-reset |
-| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean on the 245 windows that the deck drew of 1,224 (113); run 114 detailed route not converged (see Open) | 010, 113, 114 |
+| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean on the 245 windows that the deck drew of 1,224 (113); run 114's detailed route stopped at 23 violations (see Open) | 010, 113, 114 |
 | Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF FAIL, 23 checks passed, gatesim, rtl, slack, electrical, clocks and ir failed (missed) | 011, 113 |
 
 ## Closed and open
@@ -77,7 +82,7 @@ chain) and the own checks (flat timing, level checks, idle power), each seen
 failing on a bad input; the whole sign-off runs of both levels, recorded in
 `runs/signoff.csv`; the outlines at freeze.
 
-Changes of run 114, built and seen to act up to global routing:
+Changes of runs 114 and 115, built and seen to act up to global routing:
 
 - The partition's assertions wait for a first reset (`a323897`), the fix
   for the top's gate-level runs of run 113, which all stopped at the first
@@ -97,20 +102,23 @@ Changes of run 114, built and seen to act up to global routing:
   straps and not at their middles.
 - The top's ECO stage (`top_eco.tcl`) upsizes and splits the clock leaves
   over 75 ps at SS and repairs slew with a 20% margin. It has not run yet.
+- Global placement of the top converges at a density of 0.80 with a
+  maximum step coefficient of 1.02 (run 115), where it had diverged at
+  every density on run 114's netlist.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Run 114's detailed routing had 23 violations left after 25 iterations,
-  the same count for the last four, all on M2, M3 and M5 within 2 um of the
-  edges of the middle and east result macros at the north end of the 5.78
-  um gap between them (86% of the free rows there held cells after
-  placement at a density of 0.90). The gap was 6.32 um on run 113's wider
-  spine. The density was raised from 0.80 because global placement
-  diverged at 0.80 on run 114's netlist and narrower spine, and why it
-  diverges is not known; soft blockages over the gap mouths made the
-  placer diverge at 0.90 too. A wider gap between the result macros and a
-  cure for the divergence are the next steps. Until then, run 113 stands
-  for the top.
+- Run 114's detailed routing was stopped after 26 iterations with 23
+  violations left, the same count for the last five, all on M2, M3 and M5
+  within 2 um of the edges of the middle and east result macros at the
+  north end of the 5.78 um gap between them (86% of the free rows there
+  held cells after placement at a density of 0.90; the gap was 6.32 um on
+  run 113's wider spine). Global placement had diverged at 0.80 on run
+  114's netlist; with a maximum step coefficient of 1.02 it converges at
+  0.80 (run 115), and the window holds 67% cells. Run 115 stops at global
+  route in this hand-off: its detailed route, the ECO stage, the finish,
+  the whole sign-off run and the own checks are the next steps, and until
+  then run 113 stands for the top.
 - Top gate-level simulation: 0 of 24 in run 113; the fix is built into
   run 114 but not yet judged at the top.
 - Top RTL match: 46 of 6,709 registers unmatched or different in run 113.
@@ -135,13 +143,13 @@ Open, each listed in `signoff/pending` with its figure:
   SS, flat hold -4.3 ps at FF); balanced in run 114's tree, not yet judged.
 - Idle power 16.5% at TT and 19.3% at SS in run 113; run 114's gating not
   yet judged.
-- Hold repair added 5,695 buffers in run 113 and 7,357 after run 114's
-  tree, nearly one on every scan input; stitching the chains by leaf net
+- Hold repair added 5,695 buffers in run 113, and 7,357 and 7,775 after
+  the trees of runs 114 and 115, nearly one on every scan input; stitching the chains by leaf net
   after the tree would remove most of them.
 - Five top mutant survivors show at no port, and each stays listed in the
   specification's Verification section.
-- The own checks and the top's sign-off run need a final database of run
-  114; those of run 113 stand.
+- The own checks and the top's sign-off run need a final database of the
+  new top; those of run 113 stand.
 
 ## RTL freeze
 
