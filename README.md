@@ -131,9 +131,9 @@ Open, each listed in `signoff/pending` with its figure:
   these, which is not yet shown. Equivalence with the synthesized netlist
   passes, and the gate-level runs from a start of zeros pass.
 - Top setup at SS, -14.2 ps on two endpoints, and 62 pins over the 320 ps
-  slew limit after run 113's ECO stage; run 114 stood at -56.6 ps at global
-  route, on the reset tree into eight `cfg_mask` registers, for its ECO
-  stage to mend.
+  slew limit after run 113's ECO stage. Run 114 stood at -56.6 ps at global
+  route, on the reset tree into eight `cfg_mask` registers, and run 115 at
+  +10.5 ps; extraction read run 113 75 ps worse than its global route.
 - Top clock slew at TT: 96 ps against 60 ps on 33 register clock pins
   (run 113).
 - Top static IR drop: VDD 3.25% and VSS 2.50% against 1.6% (run 113), with
@@ -144,8 +144,9 @@ Open, each listed in `signoff/pending` with its figure:
 - Idle power 16.5% at TT and 19.3% at SS in run 113; run 114's gating not
   yet judged.
 - Hold repair added 5,695 buffers in run 113, and 7,357 and 7,775 after
-  the trees of runs 114 and 115, nearly one on every scan input; stitching the chains by leaf net
-  after the tree would remove most of them.
+  the trees of runs 114 and 115, nearly one on every scan input;
+  stitching the chains by leaf net after the tree would remove most of
+  them.
 - Five top mutant survivors show at no port, and each stays listed in the
   specification's Verification section.
 - The own checks and the top's sign-off run need a final database of the
