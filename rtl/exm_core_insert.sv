@@ -122,7 +122,8 @@ module exm_core_insert
   // that the insert read still probes the true key
   always_ff @(posedge clk) begin
     if (state == BUILD) begin
-      word_data   <= {age + {3'd0, port_lifetime}, port_oneshot, 1'b1, port_pattern, port_key & pattern_mask};
+      word_data[119:108] <= {age + {3'd0, port_lifetime}, port_oneshot};
+      word_data[106:0]   <= {port_pattern, port_key & pattern_mask};
       flip_way    <= cfg_ecc_way;
       flip_result <= {cfg_ecc_result[14:8], cfg_ecc_result[6:0]};
     end
@@ -136,6 +137,10 @@ module exm_core_insert
       result_check <= exm_pkg::result_check(port_result);
     end
   end
+
+  // The valid bit of a built word is always one: a constant, not a register
+  // that would start unknown and load the same one at every build
+  assign word_data[107] = 1'b1;
 
   assign probe_key     = word_data[103:0];
   assign probe_pattern = word_data[106:104];

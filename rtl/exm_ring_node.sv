@@ -56,7 +56,9 @@ module exm_ring_node (
   // Stage numbers count the edges since the word was captured at the pin.
   logic [8:2]       delay_valid;
   logic [8:2][15:0] delay_data;
-  logic [8:3]       delay_access;
+  // Stage 3 of an access is launch, which the delay line continues
+  logic             launch;
+  logic [8:4]       delay_access;
 
   logic             frame_busy;
   logic             acknowledge_sync;
@@ -113,7 +115,7 @@ module exm_ring_node (
       skip_word2       <= 1'b0;
     end else begin
       delay_valid      <= {delay_valid[7:2], align_valid};
-      delay_access     <= {delay_access[7:3], start_access};
+      delay_access     <= {delay_access[7:4], launch};
       skip_word2_early <= skip_read;
       skip_word2       <= skip_word2_early;
     end
@@ -140,7 +142,6 @@ module exm_ring_node (
     .q   (acknowledge_sync)
   );
 
-  logic        launch;
   logic        header_due;
   logic        word2_due_early;
   logic        word2_due;
@@ -189,10 +190,15 @@ module exm_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (request & acknowledge_sync) begin
-      result_status <= response_status;
-      result_data   <= response_data;
+      result_status[1] <= response_status[1];
+      result_data      <= response_data;
     end
   end
+
+  // The clk side answers done (1) or bad (3), with bit 0 a constant one, so
+  // the held status keeps that constant rather than a register that would
+  // start unknown
+  assign result_status[0] = 1'b1;
 
   // --------------------------------------------------------------------------
   // Returned frame

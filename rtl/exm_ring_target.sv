@@ -64,10 +64,17 @@ module exm_ring_target (
 
   always_ff @(posedge clk) begin
     if (access) begin
-      response_data   <= read_data;
-      response_status <= read_status;
+      response_data      <= read_data;
+      response_status[1] <= read_status[1];
     end
   end
+
+  // The register block answers done (1) or bad (3), so bit 0 of the status
+  // is always one: a constant, not a register that would start unknown
+  assign response_status[0] = 1'b1;
+
+  read_status_odd : assert property (@(posedge clk) disable iff (rst)
+    !access || read_status[0]);
 
   // --------------------------------------------------------------------------
   // Handshake checks

@@ -74,7 +74,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(RESULT_M
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT       = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+# -nordff keeps the registers ahead of a memory read out of its read port:
+# merged into the port, they came out as 11 registers without an RTL name
+# ahead of the reads of the lock table and the replay queue, and the
+# sign-off's RTL match could not pair the stage A registers that they feed.
+export SYNTH_ARGS         = -noabc -nordff
 export ABC_AREA           = 0
 export ADDER_MAP_FILE     =
 export CLOCK_GATE_CELL    = ICGx1_ASAP7_75t_R
