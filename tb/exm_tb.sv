@@ -1889,6 +1889,68 @@ module exm_tb;
              insert_lag);
   endtask
 
+  // ECC_WAY and then ECC_RESULT armed by a write that reaches the register
+  // while an insert is in flight, after its BUILD cycle sampled the register
+  // clear. That insert stores clean words and leaves the flips armed, and
+  // the next insert takes them.
+  task automatic flips_after_build();
+    for (int target = 0; target < 2; target++) begin
+      logic [15:0]      address;
+      logic [15:0]      armed;
+      logic [15:0]      disarmed;
+      logic [15:0]      mask;
+      int               landing;
+      int               id;
+      longint           header;
+      longint           accept;
+      logic [KEY_W-1:0] key;
+      logic [31:0]      result;
+      response_t        response;
+
+      // The ECC_WAY write lands before the insert write issues, the
+      // ECC_RESULT write after it but before the result write
+      address  = target == 0 ? REG_ECC_WAY : REG_ECC_RESULT;
+      armed    = target == 0 ? 16'h0091 : 16'h0045;
+      disarmed = target == 0 ? 16'h0011 : 16'h0005;
+      mask     = target == 0 ? 16'hFFFF : 16'h7F7F;
+      landing  = target == 0 ? 5 : 16;
+
+      wait_quiet();
+      header = cycle + 60;
+      accept = header + write_lag - 2 - landing;
+      ring_post_at(JOB_WRITE, {8'h00, RING_WRITE, STATUS_PENDING, 4'h0}, address, armed, header, id);
+      if (cycle >= accept - 2)
+        fail($sformatf("bench: insert for edge %0d asked for too late, at edge %0d", accept, cycle));
+      while (cycle < accept - 2)
+        @(negedge clk);
+      key    = fresh_key();
+      result = {16'h0EB0, 16'(target)};
+      push_insert(insert_word(key, result, 0, 1'b0, 50));
+      while (insert_busy || insert_queue.size() > 0 || ins_valid)
+        @(negedge clk);
+      check_header_edge(id, header);
+      if (insert_accepted != accept)
+        fail($sformatf("bench: insert accepted at edge %0d, meant %0d", insert_accepted, accept));
+      ring_finish(id);
+
+      reg_check(address, armed, mask);
+      lookup_now(key, response);
+      if (!response.hit || response.result != result)
+        fail($sformatf("insert with %s armed %0d edges after acceptance: hit %b result %h, expected %h",
+                       target == 0 ? "ECC_WAY" : "ECC_RESULT", landing, response.hit, response.result, result));
+      counter_check(REG_WAY_CORR, way_corr_count);
+      counter_check(REG_RES_CORR, res_corr_count);
+
+      key = fresh_key();
+      insert_now(insert_word(key, result + 32'h100, 0, 1'b0, 50));
+      reg_check(address, disarmed, mask);
+      expect_hit(key, 1'b1);
+      counter_check(REG_WAY_CORR, way_corr_count);
+      counter_check(REG_RES_CORR, res_corr_count);
+    end
+    $display("ecc: ECC_WAY and ECC_RESULT armed inside an insert, after its BUILD cycle");
+  endtask
+
   // Frames for this node closer than the header gap: one that arrives while
   // the previous access is in progress is not performed, and comes back with
   // status 2, its write data or a read value of 0
@@ -2782,6 +2844,7 @@ module exm_tb;
     set_scan_interval(32'd0);
     calibrate_ring();
     race_flip_clear();
+    flips_after_build();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3307,6 +3370,72 @@ module exm_tb;
     counter_check(REG_EXPIRED, expired_count);
   endtask
 
+  // An age tick sampled at every edge from the end of the BUILD cycle to the
+  // edge after ins_done. The stamp takes the age of the BUILD cycle, so every
+  // entry expires at the same age whatever the tick's phase. The lifetime
+  // falls by one as the age rises by one from insert to insert. Ticks at the
+  // acceptance edge or before are left out, because the lag from age_tick to
+  // the age counter is not specified.
+  localparam int TICK_LAST_OFFSET = 22;
+
+  task automatic ticks_in_insert();
+    logic [KEY_W-1:0] keys [TICK_LAST_OFFSET];
+    logic [31:0]      results [TICK_LAST_OFFSET];
+    logic [10:0]      expiry;
+    response_t        response;
+
+    reg_write(REG_AGE_UNIT, 16'h0001);
+    wait_quiet();
+    expiry = age + 11'(TICK_LAST_OFFSET + 2);
+
+    for (int offset = 1; offset <= TICK_LAST_OFFSET; offset++) begin
+      longint accept;
+      int     index;
+      index = offset - 1;
+      keys[index]    = fresh_key();
+      results[index] = {16'h00D0, 16'(offset)};
+
+      // Insert accepted at edge accept, tick sampled at edge accept + offset
+      accept = cycle + 4;
+      while (cycle < accept - 2)
+        @(negedge clk);
+      push_insert(insert_word(keys[index], results[index], 0, 1'b0, int'(expiry - age)));
+      while (cycle < accept + offset - 1)
+        @(negedge clk);
+      age_tick = 1'b1;
+      model_tick();
+      @(negedge clk);
+      age_tick = 1'b0;
+      while (insert_busy || insert_queue.size() > 0 || ins_valid)
+        @(negedge clk);
+      if (insert_accepted != accept)
+        fail($sformatf("bench: insert accepted at edge %0d, meant %0d", insert_accepted, accept));
+      if (last_plan.full)
+        fail("bench: insert with a tick inside was refused");
+
+      lookup_now(keys[index], response);
+      if (!response.hit || response.result != results[index])
+        fail($sformatf("entry with a tick %0d edges after acceptance: hit %b result %h, expected %h", offset,
+                       response.hit, response.result, results[index]));
+    end
+    counter_check(REG_WAY_CORR, way_corr_count);
+    counter_check(REG_WAY_UNCORR, way_uncorr_count);
+    counter_check(REG_RES_CORR, res_corr_count);
+    counter_check(REG_RES_UNCORR, res_uncorr_count);
+
+    // None is gone at its expiry, and all are gone one unit later
+    age_ticks(2, 20);
+    if (age != expiry)
+      fail($sformatf("bench: age %0d, meant %0d", age, expiry));
+    sweep_and_stop("ticks inside inserts, at the expiry");
+    for (int index = 0; index < TICK_LAST_OFFSET; index++)
+      expect_hit(keys[index], 1'b1);
+    age_ticks(1, 20);
+    sweep_and_stop("ticks inside inserts, one unit after the expiry");
+    for (int index = 0; index < TICK_LAST_OFFSET; index++)
+      expect_hit(keys[index], 1'b0);
+  endtask
+
   task automatic test_aging();
     logic [KEY_W-1:0] life0;
     logic [KEY_W-1:0] life1;
@@ -3436,6 +3565,8 @@ module exm_tb;
                        longint'(expired) - expired_count, 4 * most));
       sweep_and_stop("after SCAN_IVL 3000");
     end
+
+    ticks_in_insert();
     check_counters();
   endtask
 
