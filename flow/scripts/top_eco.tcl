@@ -101,10 +101,24 @@ proc split_slow_clock_leaves {} {
   puts "eco: $moved register clock pins over $::env(ECO_CLOCK_SLEW_PS) ps at SS moved from $index leaf nets to a buffer of their own"
 }
 
+# Parasitics of the repair: without an estimate source the resizer timed
+# every net that it changed with wire load models, which this kit leaves
+# empty, so in run 116 the repair ended at +5.7 ps and the extraction after
+# the reroute read -32.2 ps. The global route becomes the source, and the
+# extraction is read again over it, so that only changed nets take the
+# global route's estimate.
+proc reread_extraction {} {
+  set spef [file join $::env(REPORTS) eco_extracted.spef]
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 rename repair_design repair_design_without_margin
 proc repair_design {args} {
   upsize_clock_drivers
   split_slow_clock_leaves
+  estimate_parasitics -global_routing
+  reread_extraction
   repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN) {*}$args
 }
 
