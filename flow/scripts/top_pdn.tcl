@@ -123,7 +123,8 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        dict lappend straps $net [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        dict lappend straps $net [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+          [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
         set strap_width [expr {double([$wire xMax] - [$wire xMin]) / $dbu}]
       }
     }
@@ -140,11 +141,16 @@ for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
     set y [expr {$centre_y + $row * $bump_pitch}]
     set points {}
     set steps [expr {int(floor($bump_size / $strap_width))}]
-    foreach strap [lsort -real -unique [dict get $straps $net]] {
-      if {abs($strap - $x) <= $bump_size / 2} {
+    # A footprint at the die's edge reaches past the strap's end, where a
+    # point would lie on no wire (run 116), so such points are left out.
+    foreach strap [lsort -unique -index 0 -real [dict get $straps $net]] {
+      lassign $strap strap_x strap_bottom strap_top
+      if {abs($strap_x - $x) <= $bump_size / 2} {
         for {set step 0} {$step < $steps} {incr step} {
           set point_y [expr {$y - $bump_size / 2 + ($step + 0.5) * $bump_size / $steps}]
-          lappend points [format "%.3f %.3f" $strap $point_y]
+          if {$point_y >= $strap_bottom && $point_y <= $strap_top} {
+            lappend points [format "%.3f %.3f" $strap_x $point_y]
+          }
         }
       }
     }
