@@ -18,21 +18,21 @@ exm,bench_miss_chain_cycles,47
 exm,bench_workload_from_ns,7880.88
 exm,bench_workload_replays,1
 exm,bench_workload_to_ns,12412.7
-exm,cell_area_um2,5243.22
-exm,core_area_um2,114130
-exm,die_area_um2,117069
+exm,cell_area_um2,5114.27
+exm,core_area_um2,113425
+exm,die_area_um2,116355
 exm,exact_hit_cycles_spread,0
 exm,exact_hit_cycles_worst,11
 exm,excepted_endpoints,224
 exm,exceptions,14
-exm,hold_slack_ns,0.003764
+exm,hold_slack_ns,-0.000151
 exm,max_delays_ns,10.941
 exm,period_ns,0.941
-exm,power_mw,271.833
-exm,setup_slack_ns,-0.014214
-exm,synth_cells,26572
-exm,timed_endpoints,29882
-exm,wire_length_um,528788
+exm,power_mw,267.144
+exm,setup_slack_ns,-0.032194
+exm,synth_cells,22215
+exm,timed_endpoints,30072
+exm,wire_length_um,456319
 exm_bank,bench_workload_from_ns,1296.29
 exm_bank,bench_workload_to_ns,19758.7
 exm_bank,cell_area_um2,2221.16
