@@ -265,9 +265,13 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # follows the partition's settings in the command line and so replaces them.
 # Its margins cover the drift of the full reroute after the repair, which in
 # run 116 took 38 ps of setup and 5 ps of hold from the repair's estimate.
-TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=75 ECO_CLOCK_ROUNDS=2 \
+# Run 116's ECO split every leaf over 75 ps at SS, and sign-off still found
+# 19 register clock pins over 60 ps at TT, the worst at 69.8 ps: the bar
+# at SS stands at 62 ps, near the TT limit, since SS reads slower than TT.
+# Only changed nets are routed again (ECO_REROUTE, see eco.tcl).
+TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=changed
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \

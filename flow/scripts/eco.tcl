@@ -65,7 +65,33 @@ proc cell_states {} {
   return $states
 }
 
+# Nets as they stand: the pins that each one joins.
+proc net_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set states [$net getName] [lsort $pins]
+  }
+  return $states
+}
+
+# ECO_REROUTE says what is routed again after the repair: "all" (the
+# default) takes up every signal and clock wire; "changed" holds every cell
+# that the repair left as it was in place during legalisation and takes up
+# only the wires of nets that join a new, resized or moved cell or whose
+# pins changed, so that the rest keep the wires that were extracted.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute ni {all changed}} {
+  error "eco: ECO_REROUTE is '$reroute', not all or changed"
+}
+
 set before [cell_states]
+if {$reroute eq "changed"} {
+  set nets_before [net_states]
+}
 set repaired 0
 if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
   set repaired 1
@@ -81,13 +107,31 @@ if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
     -max_buffer_percent 10 -verbose
   set_case_analysis 0 [get_ports scan_en]
+  set locked {}
+  if {$reroute eq "changed"} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    puts "eco: [llength $locked] unchanged cells held in place during legalisation"
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   global_connect
 
   # A partial reroute in a new session met wires that no longer matched
-  # the guides and stopped the router, so every signal and clock wire is
-  # taken up and the design is routed again on the updated guides.
+  # the guides and stopped the router, so the partition takes up every
+  # signal and clock wire and is routed again on the updated guides. The
+  # top, whose full reroute of 29,767 nets in run 116 moved its extracted
+  # setup from the repair's +5.7 ps to -32.2 ps and took most of the
+  # stage's 7,986 s, takes up only the changed nets (ECO_REROUTE).
   set after [cell_states]
   set touched 0
   dict for {name state} $after {
@@ -96,23 +140,71 @@ if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+
+  # With "changed", a net is taken up when it joins a cell that the repair
+  # added, resized or moved, or when its pins differ from before.
+  set changed_cells [dict create]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      dict set changed_cells $name 1
     }
   }
-  puts "eco: $touched cells added or changed, $rerouted nets routed again"
+  if {$reroute eq "changed"} {
+    set nets_after [net_states]
+  }
+  proc take_up_wires {block which} {
+    upvar changed_cells changed_cells nets_before nets_before nets_after nets_after
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      if {$which eq "changed"} {
+        set name [$net getName]
+        set take [expr {![dict exists $nets_before $name]
+                        || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+        if {!$take} {
+          foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+              set take 1
+              break
+            }
+          }
+        }
+        if {!$take} {
+          continue
+        }
+      }
+      odb::dbWire_destroy $wire
+      incr count
+    }
+    return $count
+  }
+  set rerouted [take_up_wires $block $reroute]
+  puts "eco: $touched cells added or changed, $rerouted nets routed again ($reroute)"
 
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -verbose 1
+  proc eco_detailed_route {reports} {
+    detailed_route \
+      -output_drc $reports/5_3_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+      -verbose 1
+  }
+  # The router can stop on an untouched net whose pin it finds no access
+  # to beside the new wires (DRT-1231). Every wire is then taken up and
+  # the design routed again, as with "all".
+  if {[catch {eco_detailed_route $reports} message]} {
+    if {$reroute ne "changed"} {
+      error $message
+    }
+    puts "eco: the partial reroute stopped ($message); every wire is taken up and routed again"
+    set rerouted [take_up_wires $block all]
+    puts "eco: $rerouted nets routed again (all)"
+    eco_detailed_route $reports
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
