@@ -12,145 +12,128 @@ SystemVerilog to GDS on both levels.
 
 <img src="runs/exm_route.png" alt="routed top level" width="360"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The partition `exm_bank` is signed off (SIGNOFF PASS, runs 010 and 011).
-The top `exm` is **not signed off**. Its last whole sign-off run is that of
-run 113 (routed to GDS, SIGNOFF FAIL with 23 checks passed). Run 114
-rebuilt the top with the fixes that run 113's reports called for (gated
-reset registers, partition gates balanced against the partitions' latency,
-bump feeds over their footprints, the partition's supply pins in pieces)
-and reached detailed routing, which stopped at 23 violations by a result
-macro gap, where placement at a density of 0.90 had packed the cells. Run
-115 placed the same netlist again at 0.80, where global placement now
-converges, and reached global route with no overflow, setup +10.5 ps and
-hold +13.9 ps on the route's estimate; `runs/exm_place.png`
-shows its placement. Every miss is listed in `signoff/pending` with its
-figure and in the sections below. The RTL is frozen at commit `a323897`.
+The partition `exm_bank` is signed off (SIGNOFF PASS, runs 010 and 011),
+and run 012 rebuilt it from an empty build folder to the same figures. The
+top `exm` is **not signed off**. Its last whole sign-off run is that of
+run 116 (routed to GDS, SIGNOFF FAIL with 22 checks passed): detailed
+routing converged to 0 violations, static IR drop and idle power now pass,
+and setup (-32.2 ps), hold (-0.15 ps), one M2 spacing violation left by
+the ECO's reroute, slew, clock slew, gate-level simulation and RTL match
+remain open. Every miss is listed in `signoff/pending` with its figure and
+in the sections below. The RTL was frozen at commit `a323897` and changed
+after freeze at `0e82100` for the RTL match, so the top must be rebuilt
+from synthesis. Run 118, that rebuild, reached global route with no
+overflow, setup +1.6 ps and hold +9.0 ps on the route's estimate, and
+stops there in this hand-off.
 
 ## Targets
 
 Figures come from the runs named in the last column (records under `runs/`).
 Runs 010, 011 and 113 were built with the flow scripts of commit `ad6f991`
 and the RTL of commit `8dc919e`, except that run 011 judged the RTL of
-`a323897`. Run 114 was built with the scripts of commit `8a9443a` and the
-RTL of `a323897`, and run 115 with the scripts of `8fc8ac5` from run 114's
-floorplan. Sign-off figures are those of `signoff run` (version
-1.6d), with extracted parasitics, both modes and the SS, TT and FF corners,
-and the own checks of run 113 ran on both levels' final netlists and the
-flow's extracted SPEF.
+`a323897`. Run 012 rebuilt the partition with the scripts of commit
+`b97703c` and the RTL of `0e82100`, whose partition files are those of
+`a323897`. Run 116 was
+built with the scripts of commit `90e97ec` and the RTL of `a323897`, from
+run 115's global route (scripts of `8fc8ac5`). Its static IR drop was
+judged again with the bump feeds of commit `df5c209` on the same database.
+Sign-off figures are those of `signoff run` (version 1.6d), with extracted
+parasitics, both modes and the SS, TT and FF corners, and the own checks
+of run 116 ran on both levels' final netlists and the flow's extracted
+SPEF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted | 010, 011 |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -14.2 ps, 2 endpoints, sign-off (missed); run 115 +10.5 ps at global route | 113, 115 |
-| Hold at FF | at least 0 in both modes | partition +6.2 ps, top +3.8 ps, sign-off; run 115 +13.9 ps at global route | 010, 113, 115 |
-| Flat timing across both levels | setup and hold met | setup -14.2 ps at SS, hold -4.3 ps at FF (missed) | 113 |
-| Clock skew at port registers across levels | at most 47 ps | up to 177 ps at SS, 89 ps at FF (missed); the partition gates end 4 to 15 ps (run 114) and 2 to 14 ps (run 115) behind their target after the tree (flow estimate, not the check) | 113, 114, 115 |
+| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted; run 012 the same in the flow | 010, 011, 012 |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -32.2 ps on 8 endpoints, sign-off (missed); run 118 +1.6 ps at global route | 116, 118 |
+| Hold at FF | at least 0 in both modes | partition +6.2 ps; top -0.15 ps on 1 endpoint, sign-off (missed) | 010, 116 |
+| Flat timing across both levels | setup and hold met | setup -32.2 ps at SS (the top's own path), hold -0.2 ps at FF (missed); paths across the boundary met | 116 |
+| Clock skew at port registers across levels | at most 47 ps | FF met; SS up to 57.5 ps into three copies (missed), down from 177 ps (113) | 116 |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | sim-latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in banks 0 to 3 | sim-latency |
-| Coverage, lines and branches | at least 90% each | top 100% and 100%, partition 100% and 100% | sign-off 011, 113 |
-| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | 113 |
+| Coverage, lines and branches | at least 90% each | top 100% and 100% (1,024 lines, 464 branches, RTL of `0e82100`), partition 100% and 100% | sign-off 011, make ci |
+| Testbench mutants, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the RTL of `0e82100` | make ci |
 | Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 011 |
-| Gate-level simulation | every run from every start | partition 10 of 10; top 0 of 24 in run 113 (missed), fix in the partition's assertions, not yet judged at the top | 011, 113 |
+| Gate-level simulation | every run from every start | partition 10 of 10; top 22 of 24, test aging fails from random start 2 on the RTL too (missed) | 011, 116 |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | 010 |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 26,572 at synthesis, 35,031 placed with 5,695 hold buffers; run 114: 22,222 at synthesis (Yosys count), 7,357 hold buffers after the tree | 113, 114 |
-| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5%; run 114 spine 51.4% (floorplan stage) | check-levels 113, 114 |
-| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | check-levels, 113 |
-| Outline | near square | die 354.24 x 330.48 um, aspect 1.07; run 114 352.08 x 330.48 um, aspect 1.065 | check-levels 113, 114 |
-| SLVT share | at most 35% | partition 10.4%, top 5.0%, all 8.4% | check-levels, 113 |
-| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%, top VDD 3.25%, VSS 2.50% (missed) | 010, 113 |
-| Idle to load power, standard cells | at most 15% | 16.5% at TT, 19.3% at SS (missed) | idle-power, 113 |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 14,748 flops | sim-scan, 113 |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,215 at synthesis (Yosys count) | 116 |
+| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.4% | check-levels 116 |
+| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | check-levels 116 |
+| Outline | near square | die 352.08 x 330.48 um, aspect 1.065 | check-levels 116 |
+| SLVT share | at most 35% | partition 10.4%, top 4.9%, all 8.4% | check-levels 116 |
+| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.66%, VSS 1.36% | 010, 116 |
+| Idle to load power, standard cells | at most 15% | 7.0% at TT, 10.3% at SS | idle-power 116 |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,748 flops | sim-scan 116 |
 | Reset, four-state | no unknown control output | 87 signals known | sim-reset |
-| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, DRC clean on the 245 windows that the deck drew of 1,224 (113); run 114's detailed route stopped at 23 violations (see Open) | 010, 113, 114 |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF FAIL, 23 checks passed, gatesim, rtl, slack, electrical, clocks and ir failed (missed) | 011, 113 |
+| Routing, DRC, LVS | clean | partition clean; top LVS clean, 1 M2 spacing violation after the ECO (missed), DRC clean on the 245 windows that the deck drew of 1,224 | 010, 116 |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF FAIL, 22 checks passed (missed) | 011, 116 |
 
 ## Closed and open
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
-ways, frozen at `a323897`; the testbenches of both levels, with coverage at
-100% and the mutant bars met on both levels, in CI; one SDC per mode and
-level; the partition from synthesis through scan, floorplan, power grid,
-placement, clock tree, routing, an ECO stage on the routed database, fill
-and GDS to SIGNOFF PASS (runs 010 and 011), with its hand-off views
-(abstract, Liberty at SS, TT and FF, each written in a session of its own,
-netlist, SPEF, SDC and GDS); the top from the partition's views through the
-same stages to GDS and a whole sign-off run (run 113); the near-square die;
-the own simulations (reset, issue-to-hit per bank, scan shift through every
-chain) and the own checks (flat timing, level checks, idle power), each seen
+ways, frozen at `a323897` with one change after freeze (`0e82100`); the
+testbenches of both levels, with coverage at 100% and the mutant bars met
+on both levels, in CI; one SDC per mode and level; the partition from
+synthesis through scan, floorplan, power grid, placement, clock tree,
+routing, an ECO stage on the routed database, fill and GDS to SIGNOFF PASS
+(runs 010 and 011), rebuilt from an empty build folder to the same figures
+(run 012), with its hand-off views (abstract, Liberty at SS, TT and FF,
+each written in a session of its own, netlist, SPEF, SDC and GDS); the top
+from the partition's views through the same stages to a routed database,
+GDS and a whole sign-off run (run 116); the near-square die; the top's
+static IR drop (VDD 0.66%, VSS 1.36%) and idle power (7.0% at TT); the own
+simulations (reset, issue-to-hit per bank, scan shift through every chain)
+and the own checks (flat timing, level checks, idle power), each seen
 failing on a bad input; the whole sign-off runs of both levels, recorded in
 `runs/signoff.csv`; the outlines at freeze.
 
-Changes of runs 114 and 115, built and seen to act up to global routing:
+Changes after run 116, not yet built at the top:
 
-- The partition's assertions wait for a first reset (`a323897`), the fix
-  for the top's gate-level runs of run 113, which all stopped at the first
-  edge from random and all-ones starts. The partition's whole sign-off run
-  passes again with it (run 011); the top's gate-level runs are not yet
-  judged with it.
-- Synthesis gates the top's registers whose synchronous reset acts over
-  their enable, on "enable or reset": 197 clock gates in place of 102, and
-  2,318 more registers behind a gate, for the idle power.
-- The partition gates end 239.7 to 251.1 ps after the port against a
-  target of 235.9 ps after the tree (run 113: 231 to 361 against 190.4), by
-  a port buffer, SLVT branch buffers every 80 um, ICGx5 SLVT gates and a
-  third tap round.
-- The bump feed points cover each bump's 16 um footprint, and the
-  partition's abstract gives its M6 supply straps in pieces of 5.4 um, so
-  that the top's drop analysis draws the partition's current along the
-  straps and not at their middles.
-- The top's ECO stage (`top_eco.tcl`) upsizes and splits the clock leaves
-  over 75 ps at SS and repairs slew with a 20% margin. It has not run yet.
-- Global placement of the top converges at a density of 0.80 with a
-  maximum step coefficient of 1.02 (run 115), where it had diverged at
-  every density on run 114's netlist.
+- RTL `0e82100`: three register bits that only load a constant are
+  constants, the ring node's delay line continues from its launch
+  register, and synthesis keeps the registers ahead of memory reads
+  (`-nordff`). Sign-off's RTL match passes on a floorplan database of
+  this netlist.
+- The ECO's repair times changed nets on the global route and reads the
+  extraction again over it (`00df76a`), with margins of 30 ps setup and
+  10 ps hold for the reroute.
+- The ECO holds every unchanged cell in place during legalisation and
+  routes again only the nets of new, resized or moved cells (`b97703c`),
+  where run 116 routed all 29,767 nets again. The clock leaf bar at SS is
+  62 ps, for the TT clock slew limit of 60 ps.
+- The bump feed points stay within their M9 strap's extent (`df5c209`),
+  which the IR drop of run 116 needed.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Run 114's detailed routing was stopped after 26 iterations with 23
-  violations left, the same count for the last five, all on M2, M3 and M5
-  within 2 um of the edges of the middle and east result macros at the
-  north end of the 5.78 um gap between them (86% of the free rows there
-  held cells after placement at a density of 0.90; the gap was 6.32 um on
-  run 113's wider spine). Global placement had diverged at 0.80 on run
-  114's netlist; with a maximum step coefficient of 1.02 it converges at
-  0.80 (run 115), and the window holds 67% cells. Run 115 stops at global
-  route in this hand-off: its detailed route, the ECO stage, the finish,
-  the whole sign-off run and the own checks are the next steps, and until
-  then run 113 stands for the top.
-- Top gate-level simulation: 0 of 24 in run 113; the fix is built into
-  run 114 but not yet judged at the top.
-- Top RTL match: 46 of 6,709 registers unmatched or different in run 113.
-  Three RTL registers that only ever load a constant bit
-  (`u_insert.word_data[107]`, the valid bit, and bit 0 of
-  `ring_response_status` and of `u_ring_node.result_status`) have no
-  partner in the netlist, since synthesis replaced them by the constant,
-  and 11 netlist registers kept no RTL name. The unmatched stage A
-  registers and `u_ring_node.delay_access` are read as following from
-  these, which is not yet shown. Equivalence with the synthesized netlist
-  passes, and the gate-level runs from a start of zeros pass.
-- Top setup at SS, -14.2 ps on two endpoints, and 62 pins over the 320 ps
-  slew limit after run 113's ECO stage. Run 114 stood at -56.6 ps at global
-  route, on the reset tree into eight `cfg_mask` registers, and run 115 at
-  +10.5 ps; extraction read run 113 75 ps worse than its global route.
-- Top clock slew at TT: 96 ps against 60 ps on 33 register clock pins
-  (run 113).
-- Top static IR drop: VDD 3.25% and VSS 2.50% against 1.6% (run 113), with
-  the worst drop at the partitions' pin nodes and at most 1.1% at the top's
-  own cells; the changes of run 114 address it and are not yet judged.
-- Partition clocks late against the top in run 113 (skew up to 177 ps at
-  SS, flat hold -4.3 ps at FF); balanced in run 114's tree, not yet judged.
-- Idle power 16.5% at TT and 19.3% at SS in run 113; run 114's gating not
-  yet judged.
-- Hold repair added 5,695 buffers in run 113, and 7,357 and 7,775 after
-  the trees of runs 114 and 115, nearly one on every scan input;
+- The top must be rebuilt from synthesis on the RTL of `0e82100` and
+  signed off again (run 118). Until then run 116 stands for the top.
+- Top setup at SS: -32.2 ps on 8 endpoints (run 116), on the path from
+  `register_address[0]` to a clock gate enable. The ECO's repair had read
+  +5.7 ps on wire load models that the kit leaves empty.
+- Top hold at FF: -0.15 ps on one scan input (`cfg_mask[341]`).
+- One M2 spacing violation left by the ECO's reroute at the middle result
+  macro.
+- Slew: 5 pins over 320 ps at SS, worst 373 ps, and 1 at TT.
+- Clock slew at TT: 69.8 ps against 60 ps on 19 of 6,656 register clock
+  pins.
+- Skew at the port registers into three partition copies at SS, up to
+  57.5 ps against 47 ps, since the top's launching registers are clocked
+  early against the partitions' capture.
+- Top gate-level simulation: 22 of 24; test aging fails from random start
+  2 on both netlists and on the RTL, with bench planning mismatches, so
+  the testbench's key planning is in question.
+- Top RTL match: 46 of 6,709 registers in runs 113 and 116, addressed by
+  `0e82100` (see above).
+- Hold repair adds thousands of buffers, nearly one on every scan input;
   stitching the chains by leaf net after the tree would remove most of
   them.
-- Five top mutant survivors show at no port, and each stays listed in the
-  specification's Verification section.
-- The own checks and the top's sign-off run need a final database of the
-  new top; those of run 113 stand.
+- The top's DRC deck draws 245 of its 1,224 windows; the rest are not
+  checked.
+- Top mutant survivors 20, 24, 27, 29, 96 and 101 show at no port, and
+  each stays listed in the specification's Verification section.
 
 ## RTL freeze
 
@@ -166,6 +149,14 @@ RTL change, since synthesis now gates them on "enable or reset" (commit
 um for the die (spine 84.24 um, run 114), and they become limits. After
 freeze, an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
+
+One change followed freeze, for sign-off's RTL match of run 113, which run
+116 repeated with 46 registers unmatched (commit `0e82100`): the insert
+word's valid bit and bit 0 of two ring status registers, which only ever
+loaded 1, are driven as constants; the ring node's delay line takes its
+first stage from the launch register rather than a merged copy; and the
+top's synthesis keeps the registers ahead of memory reads out of the
+memory ports. The partition's RTL is unchanged.
 
 ## Building and testing
 
