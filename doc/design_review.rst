@@ -36,10 +36,11 @@ R4   medium   Result macros flush with the north edge reach below    Result macr
 R5   medium   With one feed point per bump the top's share of IR     0.4% in the partition and 1.6% at the top; feed points signoff ir at both levels, with the
               drop is missed and the total exceeds 2%.               over each bump's footprint on M9 at a pitch of at      bump plan of the integration notes:
                                                                      most 50 um per rail.                                   partition 0.24% (run 011); top 3.25%
-                                                                                                                            in run 113 (missed), one point a strap
-                                                                                                                            and partition straps as single pins;
-                                                                                                                            footprint points and pin pieces in run
-                                                                                                                            114, not yet judged
+                                                                                                                            in run 113 (missed), VDD 0.66% and VSS
+                                                                                                                            1.36% in run 116 with feed points over
+                                                                                                                            each bump's footprint, kept within
+                                                                                                                            their strap, and the partition's
+                                                                                                                            straps in pin pieces (passes)
 R6   high     After a core reset every partition gate closes, so the Each partition gate is enabled while the partition's   Four-state reset simulation
               registered partition reset falls when no edge reaches  reset is asserted and during a clearing sweep.         (make sim-reset); bench run
                                                                                                                             core_reset

@@ -488,6 +488,18 @@ freeze, 53% and 52% give a partition of 131.76 x 157.68 um (core 127.44 x
 114), and these outlines become limits. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
+One change followed freeze, for the RTL match of sign-off, which left 46
+registers unpaired in runs 113 and 116 (commit 0e82100). The insert word's
+valid bit and bit 0 of the two ring status registers, which only ever
+loaded 1, are driven as constants. The ring node's delay line takes its
+first stage from the launch register. The top's synthesis keeps the
+registers ahead of memory reads out of the memory ports (``-nordff``), so
+that each keeps its RTL name. The partition's RTL is unchanged. Test
+aging's new runs and the mutant figures of the Verification section were
+taken on this RTL, where the testbench covers 1,024 of 1,024 lines and
+464 of 464 branches of the top and mutant 27 (the insert word reloaded
+outside its build state) survives as well.
+
 Verification
 ============
 
@@ -1056,6 +1068,18 @@ idle-power      activity read under the scope ``exm_tb``         ``activity/idle
 Results
 -------
 
+Run 116, the top's last routed database (RTL of commit a323897), gave the
+following own-check figures: flat setup -32.2 ps at SS on the top's own
+clock gate enable path and flat hold -0.2 ps at FF in both modes, with the
+paths across the partition boundary met (into a partition +386.4 ps setup
+and +19.2 ps hold, out of one +382.8 ps and +9.8 ps); skew at the port
+registers met at FF and reached 57.5 ps at SS into three copies against
+47 ps; utilization 53.0% and 51.4%, SLVT 10.4%, 4.9% and 8.4%, channels
+10.78 um, aspect 1.065; idle power 7.0% of load at TT and 10.3% at SS;
+scan shift through 4 and 21 chains (2,023 and 14,748 flops). Sign-off's
+static IR drop of the top read VDD 0.66% and VSS 1.36% with the bump feeds
+of commit df5c209.
+
 The figures below come from run 113, on the final netlists of both levels
 with the flow's extracted SPEF of each (the same RC rules that sign-off
 uses), given as make variables. The level checks are listed in the
@@ -1149,7 +1173,11 @@ The following weaknesses of the RTL are known and are not removed.
   ``ring_clk`` cycles. The handshake has no formal proof.
 
 The implementation of the first full pass leaves the following misses,
-each with its figure in the README and in the pending list.
+each with its figure in the README and in the pending list. Run 116 closed
+the top's IR drop and idle power, and its sign-off run left setup (-32.2
+ps), hold (-0.15 ps), one M2 spacing violation after the ECO, slew on 5
+pins, clock slew on 19 pins at TT, gate-level test aging from random start
+2 and the RTL match open. The items below give the history of each.
 
 - In run 113 the partition clocks arrived 40 to 170 ps after the top's
   balance point, because the branches to the partition gates were slow
