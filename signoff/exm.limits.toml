@@ -86,3 +86,9 @@ max    = 14
 figure = "exact_hit_cycles_spread"
 value  = "max(bench_exact_hit_cycles_bank0, bench_exact_hit_cycles_bank1, bench_exact_hit_cycles_bank2, bench_exact_hit_cycles_bank3) - min(bench_exact_hit_cycles_bank0, bench_exact_hit_cycles_bank1, bench_exact_hit_cycles_bank2, bench_exact_hit_cycles_bank3)"
 max    = 0
+
+# Outline at RTL freeze: 352.08 x 330.48 um, from 52% utilization of the
+# spine with the four partitions at the corners.
+[[goal]]
+figure = "die_area_um2"
+max    = 116356

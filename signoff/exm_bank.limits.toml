@@ -32,3 +32,9 @@ uncertainty_ns = [0.008, 0.028]
 # Stated power of each 256x128 macro for IR analysis.
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline at RTL freeze: 131.76 x 157.68 um, from 53% utilization of the
+# partition's core.
+[[goal]]
+figure = "die_area_um2"
+max    = 20776
