@@ -722,8 +722,16 @@ module exm_core
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // Active masks change only after clear_apply, with the pipeline empty
   a_mask_static: assert property (@(posedge clk)
-    rst || $past(rst) || cfg_mask == $past(cfg_mask) || ($past(clear_apply) && !pipeline_busy));
+    !reset_seen || rst || $past(rst) || cfg_mask == $past(cfg_mask) || ($past(clear_apply) && !pipeline_busy));
 
 endmodule

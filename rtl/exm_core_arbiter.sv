@@ -174,10 +174,18 @@ module exm_core_arbiter (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // A clearing write never shares the pipeline with other traffic
   a_clear_alone: assert property (@(posedge clk)
-    rst || !clear_request || !(write_request || replay_valid || new_valid || request_valid || insert_request));
+    !reset_seen || rst || !clear_request || !(write_request || replay_valid || new_valid || request_valid || insert_request));
   a_one_kind: assert property (@(posedge clk)
-    rst || !a_valid || 3'(a_lookup) + 3'(a_insert_read) + 3'(a_scan_read) + 3'(a_write) + 3'(a_clear) == 3'd1);
+    !reset_seen || rst || !a_valid || 3'(a_lookup) + 3'(a_insert_read) + 3'(a_scan_read) + 3'(a_write) + 3'(a_clear) == 3'd1);
 
 endmodule

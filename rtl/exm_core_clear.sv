@@ -82,11 +82,19 @@ module exm_core_clear (
   assign active        = state != IDLE;
   assign ready_allow   = state_next == IDLE;
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // The APPLY cycle and the one after it carry no bank command, so every
   // bank registers the new seed before the next probe
   a_quiet_after_apply: assert property (@(posedge clk)
-    rst || !(clear_apply || $past(clear_apply)) || !pipeline_busy);
+    !reset_seen || rst || !(clear_apply || $past(clear_apply)) || !pipeline_busy);
   a_drained_sweep: assert property (@(posedge clk)
-    rst || !(state == SWEEP || state == FLUSH) || (!contexts_busy && !insert_busy && locks_empty));
+    !reset_seen || rst || !(state == SWEEP || state == FLUSH) || (!contexts_busy && !insert_busy && locks_empty));
 
 endmodule

@@ -180,13 +180,21 @@ module exm_core_context (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_allocate_free: assert property (@(posedge clk)
-    rst || !request_valid || !context_busy[request_context]);
+    !reset_seen || rst || !request_valid || !context_busy[request_context]);
   a_release_busy: assert property (@(posedge clk)
-    rst || !release_valid || context_busy[release_context]);
+    !reset_seen || rst || !release_valid || context_busy[release_context]);
   a_count_bound: assert property (@(posedge clk)
-    rst || free_count <= 5'd16);
+    !reset_seen || rst || free_count <= 5'd16);
   a_direct_only_with_request: assert property (@(posedge clk)
-    rst || !request_direct || (request_valid && !new_valid));
+    !reset_seen || rst || !request_direct || (request_valid && !new_valid));
 
 endmodule

@@ -332,13 +332,21 @@ module exm_core_insert
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_insert_read_in_flight: assert property (@(posedge clk)
-    rst || !c_insert_read || state == FLIGHT);
+    !reset_seen || rst || !c_insert_read || state == FLIGHT);
   a_insert_write_in_flight: assert property (@(posedge clk)
-    rst || !m_insert_write || state == WRITE);
+    !reset_seen || rst || !m_insert_write || state == WRITE);
   a_done_pulse: assert property (@(posedge clk)
-    rst || !(ins_done && $past(ins_done)));
+    !reset_seen || rst || !(ins_done && $past(ins_done)));
   a_ready_when_idle: assert property (@(posedge clk)
-    rst || !ins_ready || state == IDLE);
+    !reset_seen || rst || !ins_ready || state == IDLE);
 
 endmodule

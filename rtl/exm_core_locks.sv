@@ -172,15 +172,23 @@ module exm_core_locks (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_single_take: assert property (@(posedge clk)
-    rst || 2'(consume_take) + 2'(insert_take) + 2'(scanner_take) <= 2'd1);
+    !reset_seen || rst || 2'(consume_take) + 2'(insert_take) + 2'(scanner_take) <= 2'd1);
   a_take_not_full: assert property (@(posedge clk)
-    rst || !take || !full);
+    !reset_seen || rst || !take || !full);
   a_issue_in_table: assert property (@(posedge clk)
-    rst || !write_grant || write_request);
+    !reset_seen || rst || !write_grant || write_request);
   a_release_in_order: assert property (@(posedge clk)
-    rst || !b5_write || (b5_lock == head[2:0] && entry_valid[head[2:0]] && head != issue));
+    !reset_seen || rst || !b5_write || (b5_lock == head[2:0] && entry_valid[head[2:0]] && head != issue));
   a_pointer_order: assert property (@(posedge clk)
-    rst || ((issue - head) <= 4'd8 && (tail - issue) <= 4'd8 && (tail - head) <= 4'd8));
+    !reset_seen || rst || ((issue - head) <= 4'd8 && (tail - issue) <= 4'd8 && (tail - head) <= 4'd8));
 
 endmodule

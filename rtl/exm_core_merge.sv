@@ -286,7 +286,15 @@ module exm_core_merge
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_single_merge: assert property (@(posedge clk)
-    rst || 3'(c_lookup) + 3'(c_insert_read) + 3'(c_scan_read) + 3'(c_insert_write) <= 3'd1);
+    !reset_seen || rst || 3'(c_lookup) + 3'(c_insert_read) + 3'(c_scan_read) + 3'(c_insert_write) <= 3'd1);
 
 endmodule

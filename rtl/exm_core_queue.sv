@@ -44,10 +44,18 @@ module exm_core_queue #(
       entry[write_pointer[3:0]] <= push_data;
   end
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   // Each context is queued at most once, so sixteen places never overflow
   a_no_overflow: assert property (@(posedge clk)
-    rst || !push || pop || (write_pointer - read_pointer) != 5'd16);
+    !reset_seen || rst || !push || pop || (write_pointer - read_pointer) != 5'd16);
   a_no_underflow: assert property (@(posedge clk)
-    rst || !pop || head_valid);
+    !reset_seen || rst || !pop || head_valid);
 
 endmodule

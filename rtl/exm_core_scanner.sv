@@ -194,9 +194,17 @@ module exm_core_scanner
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
   a_scan_read_in_flight: assert property (@(posedge clk)
-    rst || !c_scan_read || state == FLIGHT);
+    !reset_seen || rst || !c_scan_read || state == FLIGHT);
   a_grant_when_requested: assert property (@(posedge clk)
-    rst || !read_grant || read_request);
+    !reset_seen || rst || !read_grant || read_request);
 
 endmodule

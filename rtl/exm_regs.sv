@@ -131,6 +131,41 @@ module exm_regs
   assign read_status = (address_known & ~(access_write & address_read_only)) ? STATUS_DONE : STATUS_BAD;
 
   // --------------------------------------------------------------------------
+  // Registered write selects
+  // --------------------------------------------------------------------------
+
+  // The address is held for a cycle before the access, so every select is
+  // decoded then and taken from a register. Each select enables a clock
+  // gate, whose clock arrives ahead of its registers' and leaves a decode
+  // behind the address too little of the cycle.
+  logic                  write_allowed;
+  logic                  counter_low_read;
+  logic [ADDRESS_ECC_RESULT:ADDRESS_CONTROL] register_select;
+  logic [3:0][6:0]       mask_select;
+  logic [BANKS-1:0][3:0] seed_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_allowed    <= 1'b0;
+      counter_low_read <= 1'b0;
+      register_select  <= '0;
+      mask_select      <= '0;
+      seed_select      <= '0;
+    end else begin
+      write_allowed    <= access_write & (read_status == STATUS_DONE);
+      counter_low_read <= ~access_write & counter_address & ~counter_odd;
+      for (int address = ADDRESS_CONTROL; address <= ADDRESS_ECC_RESULT; address++)
+        register_select[address] <= (access_address == 16'(address));
+      for (int pattern = 0; pattern < 4; pattern++)
+        for (int word = 0; word < 7; word++)
+          mask_select[pattern][word] <= mask_address & (mask_pattern == 2'(pattern)) & (mask_word == 3'(word));
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int word = 0; word < 4; word++)
+          seed_select[bank][word] <= seed_address & (seed_bank == 2'(bank)) & (seed_word == 2'(word));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
 
@@ -170,7 +205,7 @@ module exm_regs
   always_ff @(posedge clk) begin
     if (rst)
       counter_high <= '0;
-    else if (access & ~access_write & counter_address & ~counter_odd)
+    else if (access & counter_low_read)
       counter_high <= counter_selected[31:16];
   end
 
@@ -180,13 +215,13 @@ module exm_regs
 
   logic write_strobe;
 
-  assign write_strobe = access & access_write & (read_status == STATUS_DONE);
+  assign write_strobe = access & write_allowed;
 
   // A ring write of 1 in the cycle of clear_done starts a new sweep
   always_ff @(posedge clk) begin
     if (rst)
       clear_request <= 1'b0;
-    else if (write_strobe & (access_address == ADDRESS_CONTROL) & access_data[0])
+    else if (write_strobe & register_select[ADDRESS_CONTROL] & access_data[0])
       clear_request <= 1'b1;
     else if (clear_done)
       clear_request <= 1'b0;
@@ -198,13 +233,13 @@ module exm_regs
       cfg_age_unit      <= AGE_UNIT_RESET;
       cfg_scan_interval <= SCAN_INTERVAL_RESET;
     end else if (write_strobe) begin
-      if (access_address == ADDRESS_PATTERN_EN)
+      if (register_select[ADDRESS_PATTERN_EN])
         cfg_pattern_en <= access_data[3:0];
-      if (access_address == ADDRESS_AGE_UNIT)
+      if (register_select[ADDRESS_AGE_UNIT])
         cfg_age_unit <= access_data;
-      if (access_address == ADDRESS_SCAN_LO)
+      if (register_select[ADDRESS_SCAN_LO])
         cfg_scan_interval[15:0] <= access_data;
-      if (access_address == ADDRESS_SCAN_HI)
+      if (register_select[ADDRESS_SCAN_HI])
         cfg_scan_interval[31:16] <= access_data;
     end
   end
@@ -213,7 +248,7 @@ module exm_regs
   always_ff @(posedge clk) begin
     if (rst)
       cfg_ecc_way <= '0;
-    else if (write_strobe & (access_address == ADDRESS_ECC_WAY))
+    else if (write_strobe & register_select[ADDRESS_ECC_WAY])
       cfg_ecc_way <= access_data;
     else if (ecc_way_used) begin
       cfg_ecc_way[7]  <= 1'b0;
@@ -224,7 +259,7 @@ module exm_regs
   always_ff @(posedge clk) begin
     if (rst)
       cfg_ecc_result <= '0;
-    else if (write_strobe & (access_address == ADDRESS_ECC_RESULT))
+    else if (write_strobe & register_select[ADDRESS_ECC_RESULT])
       cfg_ecc_result <= access_data & ECC_RESULT_BITS;
     else if (ecc_result_used) begin
       cfg_ecc_result[6]  <= 1'b0;
@@ -242,7 +277,7 @@ module exm_regs
 
       logic word_write;
 
-      assign word_write = write_strobe & mask_address & (mask_pattern == 2'(pattern)) & (mask_word == 3'(word));
+      assign word_write = write_strobe & mask_select[pattern][word];
 
       always_ff @(posedge clk) begin
         if (rst)
@@ -268,7 +303,7 @@ module exm_regs
     for (genvar word = 0; word < 4; word++) begin : gen_word
       logic word_write;
 
-      assign word_write = write_strobe & seed_address & (seed_bank == 2'(bank)) & (seed_word == 2'(word));
+      assign word_write = write_strobe & seed_select[bank][word];
 
       always_ff @(posedge clk) begin
         if (rst)

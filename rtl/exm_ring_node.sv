@@ -167,7 +167,7 @@ module exm_ring_node (
   end
 
   // A request still up when its header must leave is withdrawn, and the
-  // header carries status 2. The clk side answers within four clk cycles
+  // header carries status 2. The clk side answers within five clk cycles
   // unless it is in reset, and after its reset it ignores a request that is
   // already up, so a withdrawn request is never performed.
   always_ff @(posedge ring_clk) begin
@@ -257,18 +257,26 @@ module exm_ring_node (
   // Handshake checks
   // --------------------------------------------------------------------------
 
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      reset_seen <= 1'b1;
+  end
+
   // A late acknowledge would mean that the clk side performed an access
   // already reported with status 2.
   acknowledge_only_while_requested : assert property (
-    @(posedge ring_clk) disable iff (ring_rst)
+    @(posedge ring_clk) disable iff (ring_rst || !reset_seen)
     !(acknowledge_sync && !$past(acknowledge_sync)) || request);
 
   request_after_acknowledge_low : assert property (
-    @(posedge ring_clk) disable iff (ring_rst)
+    @(posedge ring_clk) disable iff (ring_rst || !reset_seen)
     !(request && !$past(request)) || !acknowledge_sync);
 
   request_fields_held : assert property (
-    @(posedge ring_clk) disable iff (ring_rst)
+    @(posedge ring_clk) disable iff (ring_rst || !reset_seen)
     !request || (request_address == $past(request_address) && request_data == $past(request_data) && request_write == $past(request_write)));
 
 endmodule

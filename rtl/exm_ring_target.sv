@@ -25,6 +25,7 @@ module exm_ring_target (
   logic request_sync;
   logic request_seen;
   logic take;
+  logic access_armed;
 
   exm_sync u_request_sync (
     .clk (clk),
@@ -36,14 +37,20 @@ module exm_ring_target (
   // the reset ended is never taken. The ring node reports it with status 2.
   assign take = request_sync & ~request_seen;
 
+  // The access follows the copy of the request by two cycles. The register
+  // block decodes the held address in the cycle between and registers the
+  // result, so that its write enables, which drive clock gates, come from
+  // registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen <= 1'b1;
+      access_armed <= 1'b0;
       access       <= 1'b0;
       acknowledge  <= 1'b0;
     end else begin
       request_seen <= request_sync;
-      access       <= take;
+      access_armed <= take;
+      access       <= access_armed;
       if (access)
         acknowledge <= 1'b1;
       else if (~request_sync)
@@ -51,7 +58,7 @@ module exm_ring_target (
     end
   end
 
-  // The held request is copied into clk registers one cycle before the
+  // The held request is copied into clk registers two cycles before the
   // access, so the read multiplexer is timed from clk and the crossing
   // ends at these registers.
   always_ff @(posedge clk) begin
@@ -73,7 +80,15 @@ module exm_ring_target (
   // is always one: a constant, not a register that would start unknown
   assign response_status[0] = 1'b1;
 
-  read_status_odd : assert property (@(posedge clk) disable iff (rst)
+  // Assertions wait for a first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  read_status_odd : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !access || read_status[0]);
 
   // --------------------------------------------------------------------------
@@ -81,11 +96,11 @@ module exm_ring_target (
   // --------------------------------------------------------------------------
 
   acknowledge_follows_access : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     !(acknowledge && !$past(acknowledge)) || $past(access));
 
   response_held : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !reset_seen)
     !(acknowledge && $past(acknowledge)) || (response_data == $past(response_data) && response_status == $past(response_status)));
 
 endmodule
