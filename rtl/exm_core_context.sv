@@ -180,11 +180,14 @@ module exm_core_context (
   // Assertions
   // --------------------------------------------------------------------------
 
-  // Assertions wait for a first reset
-  logic reset_seen = 1'b0;
+  // Assertions wait for a reset seen at three edges, since for two edges
+  // the reset synchronizer still holds its power-up state
+  logic [1:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    reset_history <= {reset_history[0], rst};
+    if (rst && reset_history == 2'b11)
       reset_seen <= 1'b1;
   end
 
