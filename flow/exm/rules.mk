@@ -214,6 +214,7 @@ top-place: $(TOP)/3_place.odb
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
   PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
+  CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R \
   CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 
@@ -223,8 +224,10 @@ $(TOP)/cts.settings: FORCE
 $(TOP)/cts.stamp: $(TOP)/3_place.odb $(TOP)/cts.settings FORCE
 	$(call top_stamp,$(TOP)/3_place.odb $(TOP)/cts.settings $(TOP_VIEWS)/exm_bank_slow.latency \
 	  $(BANK_VIEW_FILES) constraints/exm.func.sdc $(SCRIPTS)/top_cts.tcl $(SCRIPTS)/clock_tree.tcl \
-	  $(SCRIPTS)/top_common.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/flow_checks.tcl,, \
-	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+	  $(SCRIPTS)/top_common.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/flow_checks.tcl \
+	  $(SCRIPTS)/scan.tcl $(SCRIPTS)/top_scan.tcl,, \
+	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  CORE_SCAN_CHAINS RING_SCAN_CHAIN SYNC_FIRST_STAGE)
 
 $(TOP)/4_cts.odb: $(TOP)/cts.stamp
 	$(call top_stage,$(SCRIPTS)/top_cts.tcl,4_cts,PLACE_ODB=$(TOP)/3_place.odb $(TOP_CTS_SETTINGS))

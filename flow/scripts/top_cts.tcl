@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] top_common.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] top_scan.tcl]
 
 open_stage $::env(PLACE_ODB)
 
@@ -56,6 +58,15 @@ foreach bank [instances_of $::env(BANK_MACRO)] {
   lappend gate_pins [set_aside [$gate findITerm CLK]]
 }
 puts "cts: [llength $macro_pins] macro and [llength $gate_pins] partition gate clock pins set aside"
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate over hundreds of registers carries a subtree of its own, and its
+# clock arrives ahead of its registers' by that subtree's delay, which its
+# enable path loses. In run 119 one gate's clock led its registers' by 224 ps.
+clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL)
 
 # The gates and the buffers below are placed by hand, so the legalizer
 # settles them before the tree is built on the final positions.
@@ -295,6 +306,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, and run 116's
+# hold repair put a buffer on nearly every scan input, between flops on
+# leaves whose clocks differ.
+scan_reorder_by_leaf [concat $::env(CORE_SCAN_CHAINS) $::env(RING_SCAN_CHAIN)] $::env(SYNC_FIRST_STAGE)
+
+# ----------------------------------------------------------------------------
 # Propagated clocks and port budgets
 # ----------------------------------------------------------------------------
 
@@ -350,6 +370,7 @@ puts $summary [format "setup_wns_slow_ps       %.1f" [sta::worst_slack -max -sce
 puts $summary [format "setup_tns_slow_ps       %.1f" [sta::total_negative_slack -max -scene slow]]
 puts $summary [format "hold_wns_fast_ps        %.1f" [sta::worst_slack -min -scene fast]]
 puts $summary [format "hold_wns_fast_scan_ps   %.1f" $hold_scan_free]
+puts $summary [format "placed_cells            %d" [llength [$block getInsts]]]
 close $summary
 
 save_stage $::env(STAGE_ODB)

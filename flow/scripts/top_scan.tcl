@@ -73,3 +73,138 @@ proc scan_stitch_top {chains_by_clock first_stages} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Reordering after the clock tree
+# ----------------------------------------------------------------------------
+
+# The net that feeds a scan input, traced back through buffers to the
+# previous flop's QN or a scan_in port. Returns the name of that flop or
+# port.
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      error "scan: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      error "scan: [$inst getName] ($master) lies on a scan path"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "scan: a scan path ends on no net"
+}
+
+proc leaf_changes {order} {
+  set changes 0
+  set previous ""
+  foreach flop $order {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+# Each chain keeps its flops and is stitched again leaf by leaf. The leaves
+# follow in the order of their flops' mean place on the old chain, and each
+# leaf keeps its flops' old order, so the chain still runs through its band.
+# A scan path between flops of one leaf has almost no skew to cover, so
+# only the paths between leaves can need a hold buffer.
+proc scan_reorder_by_leaf {chains first_stages} {
+  set block [ord::get_db_block]
+  set follower [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    if {[dict exists $follower $source]} {
+      error "scan: [$inst getName] and [[dict get $follower $source] getName] both follow $source"
+    }
+    dict set follower $source $inst
+  }
+
+  foreach chain $chains {
+    set order {}
+    set source "scan_in\[$chain\]"
+    while {[dict exists $follower $source]} {
+      set flop [dict get $follower $source]
+      lappend order $flop
+      set source [$flop getName]
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [llength $order] < 2} {
+      error "scan: chain $chain has [llength $order] flops"
+    }
+    if {[scan_source [$port getNet]] ne $source} {
+      error "scan: chain $chain ends on $source, but scan_out\[$chain\] is fed from [scan_source [$port getNet]]"
+    }
+
+    set groups [dict create]
+    set position 0
+    foreach flop $order {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $position $flop]
+      incr position
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set reordered {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      foreach member [lindex $entry 1] {
+        lappend reordered [lindex $member 1]
+      }
+    }
+
+    # A chain must not end on a synchronizer's first stage
+    if {[string match $first_stages [[lindex $reordered end] getName]]} {
+      set reordered [concat [lrange $reordered 0 end-2] [list [lindex $reordered end] [lindex $reordered end-1]]]
+      if {[string match $first_stages [[lindex $reordered end] getName]]} {
+        error "scan: chain $chain ends on two synchronizer first stages"
+      }
+    }
+
+    set old_nets [list [[$port getNet] getName]]
+    set previous [scan_net $block "scan_in\[$chain\]"]
+    foreach flop $reordered {
+      set input [$flop findITerm SI]
+      lappend old_nets [[$input getNet] getName]
+      $input disconnect
+      $input connect $previous
+      set previous [output_net $block $flop QN]
+    }
+    $port disconnect
+    $port connect $previous
+
+    # Buffers left driving no scan input are removed
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [driver_iterm $net]
+        if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          sweep_constant_drivers $block $net
+        }
+      }
+    }
+    puts [format "scan: chain %d reordered, %d flops on %d leaves, leaf changes %d before and %d after" \
+      $chain [llength $reordered] [dict size $groups] [leaf_changes $order] [leaf_changes $reordered]]
+  }
+}
