@@ -290,9 +290,12 @@ Edge    Event
 8       header leaves with the status chosen in cycle 8
 ======= ===================================================================
 
-The ``clk`` side answers within four ``clk`` cycles (3.8 ns), so the
-acknowledge is seen at edge 6 and two ``ring_clk`` cycles (10 ns) of margin
-remain before the status is chosen. A request still up when its header must
+The ``clk`` side answers within five ``clk`` cycles (4.7 ns). It copies the
+request two cycles before the access, and the register block decodes the
+held address in the cycle between, so that every write select comes from a
+register. The acknowledge is seen at edge 6, or at edge 7 when its
+synchronizer takes a cycle more, so at least one ``ring_clk`` cycle (5 ns)
+of margin remains before the status is chosen. A request still up when its header must
 leave is withdrawn, and the header carries status 2. A write is performed
 between 4 and 5 ``ring_clk`` cycles after its header is captured, against the
 12 cycles that the interface reference allows.
@@ -422,11 +425,26 @@ built of BUFx12f buffers of the fastest threshold flavour, and the four
 partition gates are ICGx5 cells of the same flavour, since the partition's
 clock pin is 15.8 fF: in run 113, with the port driving the tree and seven
 branches, BUFx12 stages of the low threshold and ICGx2 gates, the gates
-ended 40 to 170 ps behind their target. Scan flops replace every
-flip-flop. The partition has four chains of 505 or 506 flops, stitched by
-location, and the top has four chains of ``clk`` registers and one of
-``ring_clk`` registers. Each partition's chains are brought to top-level
-ports. The scan flop has only an inverted output, so every chain inverts.
+ended 40 to 170 ps behind their target.
+
+Before the top's tree is built, every clock gate that synthesis inferred
+over more than 24 registers is cloned, one ICGx3 gate for each group of
+nearby registers, the groups cut by halving along the longer side of their
+box, and each gate is placed at its group's centre. A gate over hundreds of
+registers otherwise carries a subtree of its own, so its clock arrives that
+subtree's delay ahead of its registers', and its enable path loses the
+difference (224 ps on one gate in run 119's first tree). Run 119 cloned 51
+gates into 299.
+
+Scan flops replace every flip-flop. The partition has four chains of 505
+or 506 flops, stitched by location, and the top has four chains of ``clk``
+registers and one of ``ring_clk`` registers, stitched by location at
+placement and again after the tree. The second stitching keeps each chain's
+flops and joins them leaf net by leaf net, the leaves in the order of their
+place on the first chain, so that a scan path crosses between clock leaves
+about once per leaf rather than at most flops. Each partition's chains are
+brought to top-level ports. The scan flop has only an inverted output, so
+every chain inverts.
 
 Sizes
 =====
@@ -463,8 +481,9 @@ Unit                Registers Note
 Pipeline core       4,300     approximate, with the context and queue arrays
                               counted as registers
 Ring node           238       ``ring_clk`` domain
-Ring target         22        ``clk`` side of the handshake
-Register block      1,443     staged and active masks and seeds take 1,344
+Ring target         23        ``clk`` side of the handshake
+Register block      1,496     staged and active masks and seeds take 1,344,
+                              registered write selects 53
 Counters            635       19 counters of 32 bits and their event register
 Bank resets         4         one register per partition
 =================== ========= ====================================================
@@ -499,6 +518,19 @@ aging's new runs and the mutant figures of the Verification section were
 taken on this RTL, where the testbench covers 1,024 of 1,024 lines and
 464 of 464 branches of the top and mutant 27 (the insert word reloaded
 outside its build state) survives as well.
+
+A second change followed for two reports (commits d754d19 and 6c346ea).
+Sign-off of run 116 failed setup at SS by 32.2 ps on 8 endpoints, the worst
+from ``register_address[0]`` through the address decode and the read status
+to the enable of a clock gate of the staged masks and seeds, whose clock
+arrives ahead of its registers'. The ring target now raises the access two
+cycles after it copies the request, and the register block registers every
+write select, the write permission and the counter capture in the cycle
+between (section "Clocks, resets and gating"). The top's gate-level runs
+from random starts stopped on three assertions that judged power-up state.
+Every assertion of the top now waits for a reset seen at three edges in a
+row, since for the first two edges the reset synchronizer itself still
+holds its power-up state. Synthesis drops the assertions and their flag.
 
 Verification
 ============
@@ -1169,8 +1201,9 @@ The following weaknesses of the RTL are known and are not removed.
   sweep runs for them.
 - The rule that status 2 means not performed holds only while ``clk`` is much
   faster than ``ring_clk``, because the ``clk`` side must take a request, if
-  at all, before the ring node withdraws it. At 941 ps the margin is two
-  ``ring_clk`` cycles. The handshake has no formal proof.
+  at all, before the ring node withdraws it. At 941 ps the margin is one
+  ``ring_clk`` cycle, or two when the acknowledge's synchronizer resolves
+  at the first edge. The handshake has no formal proof.
 
 The implementation of the first full pass leaves the following misses,
 each with its figure in the README and in the pending list. Run 116 closed

@@ -358,3 +358,34 @@ signoff/exm_bumps.toml: $(TOP)/2_floorplan.odb flow/scripts/bump_sources.py
 	$(PYTHON_EXE) flow/scripts/bump_sources.py $(TOP)/reports/bump_feeds.txt $@
 
 bump-sources: signoff/exm_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Estimate against extraction
+# ----------------------------------------------------------------------------
+
+.PHONY: top-correlation
+
+# The worst ends at SS on the extraction of the detailed route, each with
+# its slack on the global route's estimate of the same netlist.
+CORRELATE_COUNT ?= 20
+CORRELATE_ENV := RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+  MIN_CLOCK_LAYER=M4 LAYER_ADJUSTMENT=0.10 CORRELATE_COUNT=$(CORRELATE_COUNT)
+
+$(TOP)/reports/correlation.txt: $(TOP)/5_1_grt.odb $(TOP)/5_route.odb flow/scripts/correlate.tcl
+	mkdir -p $(TOP)/correlation
+	set -a && . $(TOP)/stage.env && set +a && \
+	  env $(CORRELATE_ENV) CORRELATE_ODB=$(TOP)/5_route.odb CORRELATE_SOURCE=extracted \
+	  CORRELATE_OUT=$(TOP)/correlation/extracted.txt \
+	  $(OPENROAD) flow/scripts/correlate.tcl > $(TOP)/correlation/extracted.log 2>&1
+	set -a && . $(TOP)/stage.env && set +a && \
+	  env $(CORRELATE_ENV) CORRELATE_ODB=$(TOP)/5_1_grt.odb CORRELATE_SOURCE=global \
+	  CORRELATE_ENDS=$(TOP)/correlation/extracted.txt CORRELATE_OUT=$(TOP)/correlation/global.txt \
+	  $(OPENROAD) flow/scripts/correlate.tcl > $(TOP)/correlation/global.log 2>&1
+	test $$(wc -l < $(TOP)/correlation/extracted.txt) -eq $(CORRELATE_COUNT)
+	paste $(TOP)/correlation/global.txt $(TOP)/correlation/extracted.txt | \
+	  awk 'BEGIN { printf "%-60s %9s %9s %9s\n", "endpoint", "estimate", "extracted", "drift" } \
+	       $$1 != $$3 { print "correlate: ends differ: " $$1 " " $$3 > "/dev/stderr"; exit 1 } \
+	       { printf "%-60s %9.1f %9.1f %9.1f\n", $$1, $$2, $$4, $$4 - $$2 }' > $@.new
+	mv $@.new $@
+
+top-correlation: $(TOP)/reports/correlation.txt
