@@ -149,19 +149,11 @@ module exm_regs
       write_allowed    <= 1'b0;
       counter_low_read <= 1'b0;
       register_select  <= '0;
-      mask_select      <= '0;
-      seed_select      <= '0;
     end else begin
       write_allowed    <= access_write & (read_status == STATUS_DONE);
       counter_low_read <= ~access_write & counter_address & ~counter_odd;
       for (int address = ADDRESS_CONTROL; address <= ADDRESS_ECC_RESULT; address++)
         register_select[address] <= (access_address == 16'(address));
-      for (int pattern = 0; pattern < 4; pattern++)
-        for (int word = 0; word < 7; word++)
-          mask_select[pattern][word] <= mask_address & (mask_pattern == 2'(pattern)) & (mask_word == 3'(word));
-      for (int bank = 0; bank < BANKS; bank++)
-        for (int word = 0; word < 4; word++)
-          seed_select[bank][word] <= seed_address & (seed_bank == 2'(bank)) & (seed_word == 2'(word));
     end
   end
 
@@ -277,6 +269,13 @@ module exm_regs
 
       logic word_write;
 
+      always_ff @(posedge clk) begin
+        if (rst)
+          mask_select[pattern][word] <= 1'b0;
+        else
+          mask_select[pattern][word] <= mask_address & (mask_pattern == 2'(pattern)) & (mask_word == 3'(word));
+      end
+
       assign word_write = write_strobe & mask_select[pattern][word];
 
       always_ff @(posedge clk) begin
@@ -302,6 +301,13 @@ module exm_regs
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_seed
     for (genvar word = 0; word < 4; word++) begin : gen_word
       logic word_write;
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          seed_select[bank][word] <= 1'b0;
+        else
+          seed_select[bank][word] <= seed_address & (seed_bank == 2'(bank)) & (seed_word == 2'(word));
+      end
 
       assign word_write = write_strobe & seed_select[bank][word];
 
