@@ -106,6 +106,7 @@ module exm_tb;
     logic [7:0]  bucket;
     logic [2:0]  way;
     logic [31:0] buckets;
+    logic [15:0] held;
   } plan_t;
 
   typedef struct packed {
@@ -789,6 +790,7 @@ module exm_tb;
           count++;
         else
           free_way = way;
+      plan.held[4*bank +: 4] = 4'(count);
       if (count < best_count) begin
         best_count  = count;
         plan.bank   = 2'(bank);
@@ -1410,6 +1412,61 @@ module exm_tb;
     return {bucket, bucket, bucket, bucket};
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Empty buckets for planned inserts
+  // --------------------------------------------------------------------------
+
+  // A test that names the bank and way of each insert draws its buckets
+  // among those that the model holds empty. Earlier entries of the same run
+  // otherwise change the least-loaded bank, and where they land depends on
+  // the random start.
+  localparam int EMPTY_DRAWS = 4096;
+
+  function automatic bit bucket_empty(input int bank, input logic [7:0] bucket);
+    for (int way = 0; way < WAYS; way++)
+      if (table_model[bank][bucket][way].used)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] empty_target(input bit distinct = 1'b0);
+    for (int draw = 0; draw < EMPTY_DRAWS; draw++) begin
+      logic [31:0] target;
+      bit          usable;
+      target = $urandom();
+      usable = 1'b1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (!bucket_empty(bank, target[8*bank +: 8]))
+          usable = 1'b0;
+        for (int other = 0; other < bank; other++)
+          if (distinct && target[8*other +: 8] == target[8*bank +: 8])
+            usable = 1'b0;
+      end
+      if (usable)
+        return target;
+    end
+    fail("bench: no set of empty buckets found");
+    return '0;
+  endfunction
+
+  // First of length consecutive buckets that are empty in every bank
+  function automatic logic [7:0] empty_bucket_run(input int length);
+    for (int draw = 0; draw < EMPTY_DRAWS; draw++) begin
+      logic [7:0] first;
+      bit         usable;
+      first = 8'($urandom());
+      usable = 1'b1;
+      for (int step = 0; step < length; step++)
+        for (int bank = 0; bank < BANKS; bank++)
+          if (!bucket_empty(bank, first + 8'(step)))
+            usable = 1'b0;
+      if (usable)
+        return first;
+    end
+    fail($sformatf("bench: no run of %0d empty buckets found", length));
+    return '0;
+  endfunction
+
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1468,8 +1525,10 @@ module exm_tb;
       if (!last_plan.full)
         fail($sformatf("bench: insert of key %h was meant to be full", word[147:44]));
     end else if (last_plan.full || int'(last_plan.bank) != bank || int'(last_plan.way) != way) begin
-      fail($sformatf("bench: insert of key %h planned at bank %0d way %0d full %b, the test meant bank %0d way %0d",
-                     word[147:44], last_plan.bank, last_plan.way, last_plan.full, bank, way));
+      fail({$sformatf("bench: insert of key %h planned at bank %0d way %0d full %b, the test meant bank %0d way %0d",
+                      word[147:44], last_plan.bank, last_plan.way, last_plan.full, bank, way),
+            $sformatf(" (buckets %h of banks 3 to 0 held %0d, %0d, %0d and %0d valid ways)", last_plan.buckets,
+                      last_plan.held[15:12], last_plan.held[11:8], last_plan.held[7:4], last_plan.held[3:0])});
     end
   endtask
 
@@ -2103,7 +2162,7 @@ module exm_tb;
     set_scan_interval(32'd0);
 
     // One key per bank: four keys on one set of buckets fill banks 0 to 3
-    target = $urandom();
+    target = empty_target();
     for (int bank = 0; bank < 4; bank++) begin
       exact[bank] = key_in_buckets(target, 0, 1'b0);
       insert_expect(insert_word(exact[bank], $urandom(), 0, 1'b0, 100), bank, 0);
@@ -2135,7 +2194,7 @@ module exm_tb;
 
     // One fallback step per bank: an exact miss, then a hit on pattern 1
     reg_write(REG_PATTERN_EN, 16'h0001);
-    target = $urandom();
+    target = empty_target();
     for (int bank = 0; bank < 4; bank++) begin
       fallback[bank] = key_in_buckets(target, 1, 1'b0);
       insert_expect(insert_word(fallback[bank], $urandom(), 1, 1'b0, 100), bank, 0);
@@ -2175,7 +2234,7 @@ module exm_tb;
         reg_write(seed_address(bank, 1), {4{4'(value)}});
       end
       clear_table();
-      target = $urandom();
+      target = empty_target();
       for (int index = 0; index < 4 * WAYS; index++)
         insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), index % 4, index / 4);
       insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), -1, 0);
@@ -2384,7 +2443,7 @@ module exm_tb;
     check_reset_registers();
 
     // A core reset with a write in the bank pipeline, once per offset
-    target = $urandom();
+    target = empty_target();
     for (int offset = 4; offset <= 20; offset++) begin
       logic [KEY_W-1:0] key;
       key = key_in_buckets(target, 0, 1'b0);
@@ -2503,7 +2562,7 @@ module exm_tb;
     logic [KEY_W-1:0] spare;
 
     set_scan_interval(32'd0);
-    target = $urandom();
+    target = empty_target();
     for (int index = 0; index <= 4 * WAYS; index++)
       keys[index] = key_in_buckets(target, 0, 1'b0);
 
@@ -2582,7 +2641,7 @@ module exm_tb;
     // Back-to-back lookups of one one-shot entry in each bank
     for (int round = 0; round < 3; round++) begin
       logic [KEY_W-1:0] keys [4];
-      target = $urandom();
+      target = empty_target();
       for (int bank = 0; bank < 4; bank++) begin
         keys[bank] = key_in_buckets(target, 0, 1'b0);
         insert_expect(insert_word(keys[bank], $urandom(), 0, 1'b1, 50), bank, 0);
@@ -2637,7 +2696,7 @@ module exm_tb;
     // and are not consumed
     for (int layout = 0; layout < 2; layout++) begin
       logic [KEY_W-1:0] keys [4*WAYS];
-      target = $urandom();
+      target = empty_target();
       for (int index = 0; index < 4 * WAYS; index++) begin
         keys[index] = key_in_buckets(target, 0, 1'b0);
         insert_expect(insert_word(keys[index], $urandom(), 0, index / 4 != layout, 50), index % 4, index / 4);
@@ -2716,7 +2775,7 @@ module exm_tb;
 
     set_scan_interval(32'd0);
     reg_write(REG_PATTERN_EN, 16'h0001);
-    target = $urandom();
+    target = empty_target();
 
     // Single error in the key field: still hits, no replay, counted
     single_key = key_in_buckets(target, 0, 1'b0);
@@ -2918,10 +2977,7 @@ module exm_tb;
 
     // Four distinct buckets, so that every scanner position holds at most
     // one word in error and each scan read counts exactly once
-    do
-      target = $urandom();
-    while (target[7:0] == target[15:8] || target[7:0] == target[23:16] || target[7:0] == target[31:24]
-           || target[15:8] == target[23:16] || target[15:8] == target[31:24] || target[23:16] == target[31:24]);
+    target = empty_target(1'b1);
 
     // Fill the buckets, the entries of bank 0 one-shot
     for (int index = 0; index < 4 * WAYS; index++) begin
@@ -3107,7 +3163,7 @@ module exm_tb;
     reg_check(seed_address(1, 2), 16'h5A5A, 16'hFFFF);
 
     // The new seeds place keys: one set of buckets fills up under them
-    target = $urandom();
+    target = empty_target();
     for (int index = 0; index < 4 * WAYS; index++)
       insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), index % 4, index / 4);
     insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), -1, 0);
@@ -3465,7 +3521,7 @@ module exm_tb;
 
     // One position in all four banks: all four expire together. At a second
     // position only banks 1 and 3 expire, and at four more only bank b does.
-    bucket = 8'($urandom());
+    bucket = empty_bucket_run(6);
     for (int bank = 0; bank < 4; bank++) begin
       quad[bank] = key_in_buckets(same_buckets(bucket), 0, 1'b0);
       insert_expect(insert_word(quad[bank], $urandom(), 0, 1'b0, 5), bank, 0);
@@ -3595,7 +3651,7 @@ module exm_tb;
     set_scan_interval(32'd0);
     scanner_touched = 1'b0;
     reg_write(REG_AGE_UNIT, 16'h0001);
-    bucket = 8'($urandom());
+    bucket = empty_bucket_run(1);
     for (int index = 0; index < 4 * WAYS; index++) begin
       keys[index] = key_in_buckets(same_buckets(bucket), 0, 1'b0);
       insert_expect(insert_word(keys[index], 32'h00A0_0000 + index, 0, 1'b0, 0), index % 4, index / 4);
