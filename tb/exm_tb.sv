@@ -3708,6 +3708,92 @@ module exm_tb;
       fail("bench: the scanner never met the refresh inserts on the dwell bucket");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scanner read held due across a sweep
+  // --------------------------------------------------------------------------
+
+  localparam int DUE_BUCKETS  = 3;
+  localparam int DUE_ATTEMPTS = 5;
+
+  // Buckets 0 to 2 filled in every bank, long-lived but for way w of bank 0
+  // where expiring[w + WAYS * bucket] is set. Position k of the scanner is
+  // bucket k / WAYS, way k % WAYS.
+  task automatic fill_due_buckets(input logic [DUE_BUCKETS*WAYS-1:0] expiring,
+                                  output logic [KEY_W-1:0] keys [DUE_BUCKETS*WAYS]);
+    for (int bucket = 0; bucket < DUE_BUCKETS; bucket++)
+      for (int index = 0; index < 4 * WAYS; index++) begin
+        logic [KEY_W-1:0] key;
+        bit               short;
+        key = key_in_buckets(same_buckets(8'(bucket)), 0, 1'b0);
+        short = index % 4 == 0 && expiring[index / 4 + WAYS * bucket];
+        insert_expect(insert_word(key, $urandom(), 0, 1'b0, short ? 0 : 200), index % 4, index / 4);
+        if (index % 4 == 0)
+          keys[index / 4 + WAYS * bucket] = key;
+      end
+  endtask
+
+  // After a core reset the scanner starts at position 0 and one expiring
+  // entry stands at every position of buckets 0 to 2, so EXPIRED counts the
+  // positions that it has passed. A clear request stops it with a read in
+  // flight or held due, and the read held due is made after the sweep. The
+  // scanner then stands 1 or 2 positions past EXPIRED: an entry at position
+  // EXPIRED must outlive the next scan and one 3 positions on must not.
+  task automatic scanner_due_across_sweep();
+    logic [KEY_W-1:0] keys [DUE_BUCKETS*WAYS];
+    logic [31:0]      expired;
+    int               passed;
+    response_t        response;
+
+    for (int attempt = 0; attempt < DUE_ATTEMPTS; attempt++) begin
+      core_reset(6);
+      wait_block_end(SWEEP_CYCLES + 2 * SWEEP_SLACK);
+      set_scan_interval(32'd0);
+      scanner_touched = 1'b0;
+      reg_write(REG_AGE_UNIT, 16'h0001);
+      fill_due_buckets('1, keys);
+      age_ticks(1, 3);
+
+      // The stop falls at a different phase of a position in each attempt.
+      // Ring headers are at least 16 ring cycles apart, so a shorter wait
+      // would not move the clear request.
+      set_scan_interval(32'd1);
+      wait_cycles(24 + 5 * attempt);
+      fork
+        clear_table();
+        begin
+          wait (clear_pending && blocking);
+          reg_write(REG_SCAN_IVL_LO, 16'd60000);
+        end
+      join
+      counter_read(REG_EXPIRED, expired);
+      passed = int'(expired);
+      expired_count = longint'(expired);
+      if (passed < 1 || passed > DUE_BUCKETS * WAYS - 3) begin
+        fail($sformatf("bench: scanner passed %0d positions before the sweep, 1 to %0d meant", passed,
+                       DUE_BUCKETS * WAYS - 3));
+        continue;
+      end
+
+      // Probe entries at positions passed and passed + 3
+      fill_due_buckets((DUE_BUCKETS * WAYS)'(1) << passed | (DUE_BUCKETS * WAYS)'(1) << (passed + 3), keys);
+      age_ticks(1, 3);
+      set_scan_interval(32'd1);
+      wait_cycles(20 * 8);
+      set_scan_interval(32'd0);
+      lookup_now(keys[passed], response);
+      if (!response.hit)
+        fail($sformatf("scanner read held due across a sweep was lost: position %0d was scanned again", passed));
+      lookup_now(keys[passed + 3], response);
+      if (response.hit)
+        fail($sformatf("scanner did not reach position %0d after the sweep (%0d positions passed before it)",
+                       passed + 3, passed));
+      counter_check(REG_EXPIRED, expired_count + 1);
+      $display("scanner due: attempt %0d, %0d positions passed before the sweep", attempt, passed);
+    end
+    core_reset(6);
+    wait_block_end(SWEEP_CYCLES + 2 * SWEEP_SLACK);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3835,6 +3921,7 @@ module exm_tb;
     wait (bench_started);
     if (test_name == "scanner_race") begin
       test_scanner_race();
+      scanner_due_across_sweep();
       test_finished = 1'b1;
     end
   end
