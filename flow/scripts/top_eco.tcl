@@ -104,20 +104,51 @@ proc split_slow_clock_leaves {} {
 # Parasitics of the repair: without an estimate source the resizer timed
 # every net that it changed with wire load models, which this kit leaves
 # empty, so in run 116 the repair ended at +5.7 ps and the extraction after
-# the reroute read -32.2 ps. The global route becomes the source, and the
-# extraction is read again over it, so that only changed nets take the
-# global route's estimate.
+# the reroute read -32.2 ps. The placement's estimate becomes the source,
+# and the extraction is read again over it, so that only changed nets take
+# the estimate. The global route cannot serve: a routed database read in a
+# new session holds none, and one built over the detailed wires left nets
+# routed to only some of their pins (RSZ-0074, run 119).
 proc reread_extraction {} {
   set spef [file join $::env(REPORTS) eco_extracted.spef]
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
 
+# The clock drivers are upsized and the slow leaves split before the
+# incremental global route starts, so that their new nets are routed with
+# the repair's.
+rename global_route global_route_once
+proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    upsize_clock_drivers
+    split_slow_clock_leaves
+  }
+  global_route_once {*}$args
+}
+
+# With the unchanged cells held, the legalizer can find no site for a
+# buffer that the repair put far inside a blockage (wire8081 in run 119's
+# first ECO, over a partition). The legalisation is then repeated with every
+# cell free, and the cells that it moves are routed again as changed.
+rename detailed_placement detailed_placement_once
+proc detailed_placement {args} {
+  if {[catch {detailed_placement_once {*}$args} message]} {
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+    puts "eco: legalisation failed with unchanged cells held ($message), repeated with $freed cells freed"
+    detailed_placement_once {*}$args
+  }
+}
+
 rename repair_design repair_design_without_margin
 proc repair_design {args} {
-  upsize_clock_drivers
-  split_slow_clock_leaves
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   reread_extraction
   repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN) {*}$args
 }
