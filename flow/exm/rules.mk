@@ -271,10 +271,13 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # Run 116's ECO split every leaf over 75 ps at SS, and sign-off still found
 # 19 register clock pins over 60 ps at TT, the worst at 69.8 ps: the bar
 # at SS stands at 62 ps, near the TT limit, since SS reads slower than TT.
-# Only changed nets are routed again (ECO_REROUTE, see eco.tcl).
+# Every net is routed again (ECO_REROUTE=all, see eco.tcl): in run 119 the
+# partial reroute of changed nets met over a million violations in its
+# first iteration, against 20,127 for the full route, and was stopped. The
+# full route converged in 12 iterations there, so 30 bound the stage's time.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=changed
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
