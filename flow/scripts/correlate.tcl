@@ -52,17 +52,30 @@ if {[info exists ::env(CORRELATE_ENDS)] && $::env(CORRELATE_ENDS) ne ""} {
   close $file
   foreach line $ends {
     set name [lindex $line 0]
-    set paths [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]]
-    if {[llength $paths] != 1} {
-      error "correlate: [llength $paths] paths end at $name"
+    set end [get_pins -quiet $name]
+    if {$end eq ""} {
+      set end [get_ports $name]
     }
-    puts $out [format "%-60s %9.1f" $name [get_property [lindex $paths 0] slack]]
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $end] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "correlate: no path ends at $name"
+    }
+    puts $out [format "%-60s %9.1f" $name $worst]
   }
 } else {
+  set ends {}
   foreach path [find_timing_paths -path_delay max -scenes slow \
       -group_path_count $::env(CORRELATE_COUNT) -endpoint_path_count 1 -sort_by_slack] {
-    puts $out [format "%-60s %9.1f" [get_full_name [get_property $path endpoint]] \
-      [get_property $path slack]]
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach entry [lrange [lsort -real -index 1 $ends] 0 [expr {$::env(CORRELATE_COUNT) - 1}]] {
+    puts $out [format "%-60s %9.1f" {*}$entry]
   }
 }
 close $out

@@ -146,6 +146,19 @@ proc detailed_placement {args} {
   }
 }
 
+# Every wire is taken up before the detailed route (ECO_REROUTE=all), and
+# the global route is then built again from the empty design, as the route
+# stages build it. On the incremental route's guides, run 120's reroute
+# still had 18,060 violations after three iterations, where its first
+# detailed route had 3,774.
+rename detailed_route detailed_route_once
+proc detailed_route {args} {
+  if {$::env(ECO_REROUTE) eq "all"} {
+    global_route_once -congestion_report_file [file join $::env(REPORTS) 5_3_eco_congestion_full.rpt]
+  }
+  detailed_route_once {*}$args
+}
+
 rename repair_design repair_design_without_margin
 proc repair_design {args} {
   estimate_parasitics -placement
