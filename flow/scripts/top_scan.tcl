@@ -182,7 +182,16 @@ proc scan_reorder_by_leaf {chains first_stages} {
       }
     }
 
-    set old_nets [list [[$port getNet] getName]]
+    # The chain's last flop drives the port buffer that placement put in,
+    # or the port itself where there is none. Run 120 joined the port
+    # straight to the flop and lost four port buffers.
+    set last_input $port
+    set driver [driver_iterm [$port getNet]]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set last_input [[$driver getInst] findITerm A]
+    }
+
+    set old_nets [list [[$last_input getNet] getName]]
     set previous [scan_net $block "scan_in\[$chain\]"]
     foreach flop $reordered {
       set input [$flop findITerm SI]
@@ -191,8 +200,8 @@ proc scan_reorder_by_leaf {chains first_stages} {
       $input connect $previous
       set previous [output_net $block $flop QN]
     }
-    $port disconnect
-    $port connect $previous
+    $last_input disconnect
+    $last_input connect $previous
 
     # Buffers left driving no scan input are removed
     foreach name [lsort -unique $old_nets] {
