@@ -109,6 +109,12 @@ estimate_parasitics -placement
 # the enable gets its buffer tree, and set again for timing.
 unset_case_analysis [get_ports scan_en]
 buffer_ports
+
+# A net of high fanout drifts most from the estimate to the extraction,
+# since the detailed route chains its pins: on run 013's partition the
+# ratio of extracted to estimated wire delay was 0.99 up to 16 loads and
+# 1.16 over 48. The repair splits every net over 16 loads.
+set_max_fanout 16 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect
