@@ -40,7 +40,8 @@ R5   medium   With one feed point per bump the top's share of IR     0.4% in the
                                                                                                                             1.36% in run 116 with feed points over
                                                                                                                             each bump's footprint, kept within
                                                                                                                             their strap, and the partition's
-                                                                                                                            straps in pin pieces (passes)
+                                                                                                                            straps in pin pieces (passes); VDD
+                                                                                                                            0.63% and VSS 0.86% in run 120
 R6   high     After a core reset every partition gate closes, so the Each partition gate is enabled while the partition's   Four-state reset simulation
               registered partition reset falls when no edge reaches  reset is asserted and during a clearing sweep.         (make sim-reset); bench run
                                                                                                                             core_reset

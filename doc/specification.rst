@@ -876,14 +876,14 @@ Coverage and mutants
 
 The figures of both levels are listed in the following table, from
 ``signoff run signoff/exm.toml --only bench,mutants,coverage`` and
-``signoff run signoff/exm_bank.toml --only bench,mutants,coverage`` (commit
-e82a26a). The last column is the time of all bench runs of the level
-together.
+``signoff run signoff/exm_bank.toml --only bench,mutants,coverage``, the
+top's on commit 17fda3c and the partition's on commit e82a26a. The last
+column is the time of all bench runs of the level together.
 
 ========== ============== ============ ============== ================ ========
 Level      Lines          Branches     Mutants, all   Mutants, control Runs (s)
 ========== ============== ============ ============== ================ ========
-exm        1,019 of 1,019 462 of 462   27 of 30       18 of 20         11.5
+exm        1,112 of 1,112 492 of 492   27 of 30       19 of 20         127
 exm_bank   119 of 119     40 of 40     30 of 30       20 of 20         1.9
 ========== ============== ============ ============== ================ ========
 
@@ -894,13 +894,29 @@ them the top reaches 97.5% of lines and 96.7% of branches. The partition
 counts none of the package, since it calls the package only from constant
 functions.
 
-The top's survivors show no effect at the ports. Two leave a partition clock
-gate open, one admits a one-shot hit with the lock table full (every lock
-lives exactly 8 cycles, so nothing changes), one loses a scanner read that
-fell due during a sweep, and one loads the ring target's copy of the request
-in every cycle but the take cycle, which gives the same value because the
-ring node holds the request's fields from a ``ring_clk`` cycle before the
-request rises. The partition has no survivor, in this draw or in the draw
+The top's survivors show no effect at the ports. Two leave a partition
+clock gate open (20, 24): the gate is already open whenever a bank is in
+reset, since the sweep that follows every core reset holds it open, and
+the partition's answers are read only in their answer cycle. One reloads
+the insert word's key and pattern in every state (28), from registers that
+do not change while the insert is in flight, because a sweep waits for the
+insert first. One loads the ring target's copy of the request in every
+cycle but the take cycle (97), which gives the same value because the ring
+node holds the request's fields from a ``ring_clk`` cycle before the
+request rises. No proof was run for any of them. The test scanner_race
+ends with five core resets, after each of which a clear request stops the
+scanner at a different phase, and the scanner must then stand one or two
+positions past the count of EXPIRED, since a read held due is made after
+the sweep. It catches the mutant that drops that read, which survived
+before.
+
+The testbench draws every set of buckets that a test fills with planned
+inserts among buckets that its model holds empty. Entries placed earlier in
+the same run otherwise move the least-loaded bank, and where they land
+depends on the random start. Test aging failed from random start 2 for this
+reason alone (run 116), while the design placed every entry as the model
+did. On the RTL of commit 17fda3c, tests aging and latency pass from random
+starts 1 to 150 each with assertions on, and no assertion fires. The partition has no survivor, in this draw or in the draw
 of ``--only mutants --seed 2``. Its bench catches the two mutants that survived when the
 partition was tested only inside the top: the overall parity stuck at 1 in
 the correction of way 4, which flips a bit of the word returned by a scan
@@ -1100,8 +1116,19 @@ idle-power      activity read under the scope ``exm_tb``         ``activity/idle
 Results
 -------
 
-Run 116, the top's last routed database (RTL of commit a323897), gave the
-following own-check figures: flat setup -32.2 ps at SS on the top's own
+Run 120, the top's last routed database (RTL of commit 24978c4), gave the
+following own-check figures: flat setup -55.2 ps at SS and flat hold -19.4
+ps at FF and -5.1 ps at SS, with setup across the partition boundary met
+(+65.1 ps into a partition, +26.7 ps out of one) and hold out of
+``u_bank2`` at -17.1 ps at FF; skew at the port registers up to 80.4 ps at
+SS and 72.8 ps at FF against 47 ps, with the partitions' port registers
+within 15 ps of each other and the top's spread over 108 ps; utilization
+53.0% and 51.5%, SLVT 10.4%, 5.3% and 8.7%, channels 10.78 um, aspect
+1.065; idle power 9.5% of load at TT and 12.5% at SS; scan shift through 4 and 21 chains (2,023 and
+14,791 flops), the top's chains stitched again by clock leaf. Sign-off's
+static IR drop of the top read VDD 0.63% and VSS 0.86%.
+
+Run 116 (RTL of commit a323897) gave the following own-check figures: flat setup -32.2 ps at SS on the top's own
 clock gate enable path and flat hold -0.2 ps at FF in both modes, with the
 paths across the partition boundary met (into a partition +386.4 ps setup
 and +19.2 ps hold, out of one +382.8 ps and +9.8 ps); skew at the port
@@ -1205,12 +1232,15 @@ The following weaknesses of the RTL are known and are not removed.
   ``ring_clk`` cycle, or two when the acknowledge's synchronizer resolves
   at the first edge. The handshake has no formal proof.
 
-The implementation of the first full pass leaves the following misses,
-each with its figure in the README and in the pending list. Run 116 closed
-the top's IR drop and idle power, and its sign-off run left setup (-32.2
-ps), hold (-0.15 ps), one M2 spacing violation after the ECO, slew on 5
-pins, clock slew on 19 pins at TT, gate-level test aging from random start
-2 and the RTL match open. The items below give the history of each.
+The implementation leaves the following misses, each with its figure in
+the README and in the pending list. Run 120's sign-off run closed the
+top's gate-level simulation, RTL match and routing, and left setup (-55.2
+ps), hold (-19.4 ps at FF), slew on 28 pins, four scan ports without a
+port buffer, clock slew on 25 pins at TT and the skew across the levels
+open. The top's register tree spreads over 160 ps at SS, and the global
+route's estimate drifts by up to 139 ps from the extraction on the worst
+ends, so the repair before routing works on figures that do not hold.
+The items below give the history of each.
 
 - In run 113 the partition clocks arrived 40 to 170 ps after the top's
   balance point, because the branches to the partition gates were slow
