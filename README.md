@@ -121,6 +121,14 @@ Open, each listed in `signoff/pending` with its figure:
   `u_core.c_hit[12]` to an address pin of the east result macro, whose
   clock arrives 144 ps before the launching flop's. The ECO's repair
   reached +30.5 ps on its estimate, and the full reroute lost it.
+- Run 121 rebuilt the top from placement with the flow of `e126fe1` and
+  reached global route at -60.0 ps setup and +5.5 ps hold, with 1,291 hold
+  buffers after the tree instead of 2,906; it was in detailed routing when
+  this hand-off closed. Its worst path, and run 120's at global route, is
+  the read multiplexer from `register_address` to `ring_response_data`,
+  which has two cycles since the access follows the copy of the request
+  by two (`d754d19`); a multicycle path with its testbench assertion is
+  the next step.
 - Top hold: -19.4 ps at FF on 22 endpoints, -5.1 ps at SS and -10.3 ps at
   TT (run 120), after the ECO's full reroute.
 - Estimate against extraction: the register tree spreads 370.6 to 544.1
@@ -137,7 +145,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Four scan ports (`scan_out[16]`, `[17]`, `[18]`, `[20]`) without a port
   buffer in run 120, since the chain reorder joined them to their last
   flop; commit `575afc9` keeps the buffers and is not yet built at the top.
-- The DRC decks draw part of the windows (DRCWINDOWS); the rest are not
+- The DRC decks draw part of the windows: the top's deck drew 245 of
+  1,224 in run 120's sign-off run, and a further draw (`--seed 2`) was
+  started and did not finish in this hand-off; the partition's deck drew
+  45 of 224 windows in each of two draws, both clean. The rest are not
   checked.
 - The ECO's partial reroute of changed nets (`ECO_REROUTE=changed`) met
   over a million violations on run 119 and is not used.
