@@ -111,3 +111,12 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The register block's read multiplexer is loaded into the response two
+# cycles after the copy of the request, which holds its value through the
+# cycle before the access (assertion address_held_for_access of the ring
+# target). Setup gets two cycles and hold stays at the launch edge.
+set register_copy [get_cells {register_address[*]$_DFFE_PP_ register_write$_DFFE_PP_}]
+set register_response [get_cells {ring_response_data[*]$_DFFE_PP_ ring_response_status[*]$_DFFE_PP_}]
+set_multicycle_path 2 -setup -from $register_copy -to $register_response
+set_multicycle_path 1 -hold -from $register_copy -to $register_response

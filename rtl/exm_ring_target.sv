@@ -98,6 +98,12 @@ module exm_ring_target (
   // Handshake checks
   // --------------------------------------------------------------------------
 
+  // The read multiplexer is timed as a two-cycle path from the copy of the
+  // request to the response, so the copy holds through the access
+  address_held_for_access : assert property (
+    @(posedge clk) disable iff (rst || !reset_seen)
+    !access || ($past(access_armed) && $stable(access_address) && $stable(access_write)));
+
   acknowledge_follows_access : assert property (
     @(posedge clk) disable iff (rst || !reset_seen)
     !(acknowledge && !$past(acknowledge)) || $past(access));
