@@ -300,6 +300,14 @@ leave is withdrawn, and the header carries status 2. A write is performed
 between 4 and 5 ``ring_clk`` cycles after its header is captured, against the
 12 cycles that the interface reference allows.
 
+The register block's read multiplexer is loaded into the response two
+cycles after the copy of the request, and the copy holds through the cycle
+before the access, so the SDC gives the paths from ``register_address``
+and ``register_write`` to ``ring_response_data`` and ``ring_response_status``
+two cycles of setup, with hold at the launch edge. The ring target's
+assertion ``address_held_for_access`` checks the hold of the copy in every
+testbench run.
+
 The ``clk`` side never answers while the core is in reset. After its reset it
 acts only on a rising request edge, with the previous value of the request
 reset to 1, so a request that was already up is ignored and times out. No

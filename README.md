@@ -40,9 +40,11 @@ the RTL of commit `8dc919e`, except that run 011 judged the RTL of
 `1958ee7`, whose partition files are those of `a323897`. Run 120 was built
 with the scripts of commit `1dd9999` and the RTL of `24978c4`, and judged
 by the whole sign-off run on commit `e126fe1` with this hand-off's pending
-list. The flow changes after `1dd9999` (the chain reorder keeps the scan
-port buffers, the top's placement repairs to a fanout of 16) are not yet
-built at the top. Sign-off figures are
+list. The changes after `1dd9999` (the chain reorder keeps the scan port
+buffers, the top's placement repairs to a fanout of 16, and the two-cycle
+path from the request copy to the ring response of `858843b`) are not yet
+built at the top, apart from run 121's placement to global route, which
+has the first two. Sign-off figures are
 those of `signoff run` (version 1.6d), with extracted parasitics, both
 modes and the SS, TT and FF corners, and the own checks of run 120 ran on
 both levels' final netlists and sign-off's extracted SPEF.
@@ -127,8 +129,9 @@ Open, each listed in `signoff/pending` with its figure:
   this hand-off closed. Its worst path, and run 120's at global route, is
   the read multiplexer from `register_address` to `ring_response_data`,
   which has two cycles since the access follows the copy of the request
-  by two (`d754d19`); a multicycle path with its testbench assertion is
-  the next step.
+  by two (`d754d19`). Commit `858843b` states it as a two-cycle path in
+  the SDC, with the ring target's assertion `address_held_for_access`,
+  seen failing on a bad RTL copy; it is not yet built at the top.
 - Top hold: -19.4 ps at FF on 22 endpoints, -5.1 ps at SS and -10.3 ps at
   TT (run 120), after the ECO's full reroute.
 - Estimate against extraction: the register tree spreads 370.6 to 544.1
