@@ -125,8 +125,10 @@ Open, each listed in `signoff/pending` with its figure:
   reached +30.5 ps on its estimate, and the full reroute lost it.
 - Run 121 rebuilt the top from placement with the flow of `e126fe1` and
   reached global route at -60.0 ps setup and +5.5 ps hold, with 1,291 hold
-  buffers after the tree instead of 2,906; it was in detailed routing when
-  this hand-off closed. Its worst path, and run 120's at global route, is
+  buffers after the tree instead of 2,906. Its detailed route converged
+  to 0 violations and its extraction read -92.8 ps setup and -2.3 ps hold
+  (with the SDC of `858843b`, which its ECO stage read); the ECO stage was
+  stopped at the close of this hand-off. Its worst path, and run 120's at global route, is
   the read multiplexer from `register_address` to `ring_response_data`,
   which has two cycles since the access follows the copy of the request
   by two (`d754d19`). Commit `858843b` states it as a two-cycle path in
@@ -150,7 +152,7 @@ Open, each listed in `signoff/pending` with its figure:
   flop; commit `575afc9` keeps the buffers and is not yet built at the top.
 - The DRC decks draw part of the windows: the top's deck drew 245 of
   1,224 in run 120's sign-off run, and a further draw (`--seed 2`) was
-  started and did not finish in this hand-off; the partition's deck drew
+  started and stopped unfinished at the close of this hand-off; the partition's deck drew
   45 of 224 windows in each of two draws, both clean. The rest are not
   checked.
 - The ECO's partial reroute of changed nets (`ECO_REROUTE=changed`) met
