@@ -211,10 +211,21 @@ top-place: $(TOP)/3_place.odb
 # The branches to the set-aside pins are built from the fastest buffer, and
 # the partition gates are the strongest ICG of the same flavour: run 113's
 # BUFx12 (LVT) stages took 38 ps each and its ICGx2 75 ps.
+#
+# Clock gates at the leaves (run 122): each gate, cloned to at most 24
+# registers within a 30 um half perimeter, drives its registers without a
+# subtree, sized first by its sink count and then, from the ladder, to the
+# size that brings its registers nearest the mean arrival with a slew of at
+# most 50 ps at SS. The tree builder gets only the clock ports' nets, and a
+# chain of root delay stages, counted at 24 ps each, lets the far
+# partition gates meet their target.
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
   PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
-  CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R \
+  CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R CLOCK_GATE_SPAN=30 \
+  CLOCK_GATE_SIZES=8:ICGx2_ASAP7_75t_L,16:ICGx3_ASAP7_75t_L,24:ICGx4_ASAP7_75t_L \
+  CLOCK_GATE_LADDER=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L \
+  CLOCK_GATE_SLEW_PS=50 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 \
   CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 

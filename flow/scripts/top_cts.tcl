@@ -66,7 +66,26 @@ puts "cts: [llength $macro_pins] macro and [llength $gate_pins] partition gate c
 # A gate over hundreds of registers carries a subtree of its own, and its
 # clock arrives ahead of its registers' by that subtree's delay, which its
 # enable path loses. In run 119 one gate's clock led its registers' by 224 ps.
-clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL)
+set gate_span 0
+if {[info exists ::env(CLOCK_GATE_SPAN)]} {
+  set gate_span $::env(CLOCK_GATE_SPAN)
+}
+clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL) $gate_span
+
+# Each gate then drives its registers without a subtree of its own, sized
+# by its sink count, and the tree builder is given only the clock ports'
+# nets. In run 121 the builder put one to three buffer levels under each
+# gate and balanced the branches with chains of up to seven delay buffers
+# (185 ps ahead of the ungated registers' tree): the registers' arrivals
+# spread from 411 to 514 ps at SS with a mean of 465 ps.
+set tree_nets {}
+if {[info exists ::env(CLOCK_GATE_SIZES)] && $::env(CLOCK_GATE_SIZES) ne ""} {
+  set sizes [lmap entry [split $::env(CLOCK_GATE_SIZES) ,] {split $entry :}]
+  size_clock_gates $sizes u_bank_gate*
+  foreach port [split $::env(CLOCK_TREE_PORTS) ,] {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+  }
+}
 
 # The gates and the buffers below are placed by hand, so the legalizer
 # settles them before the tree is built on the final positions.
@@ -78,12 +97,17 @@ detailed_placement
 
 repair_clock_inverters
 
+set tree_args {}
+if {[llength $tree_nets]} {
+  set tree_args [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis \
   -root_buf $::env(CLOCK_BUFFER) \
   -buf_list $::env(CLOCK_BUFFER) \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$tree_args
 
 # ----------------------------------------------------------------------------
 # Port buffer
@@ -121,15 +145,19 @@ read_constraints $::env(SDC_FILE)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-set flop_sum 0.0
-set flop_count 0
-foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
-  if {[[[$pin instance] cell] is_leaf] && ![string match *fakeram* [[[$pin instance] cell] name]]} {
-    set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}]
-    incr flop_count
+# Mean arrival at SS at the registers' clock pins, result macros left out.
+proc flop_mean_arrival {} {
+  set flop_sum 0.0
+  set flop_count 0
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[[[$pin instance] cell] is_leaf] && ![string match *fakeram* [[[$pin instance] cell] name]]} {
+      set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}]
+      incr flop_count
+    }
   }
+  return [expr {$flop_sum / $flop_count}]
 }
-set flop_mean [expr {$flop_sum / $flop_count}]
+set flop_mean [flop_mean_arrival]
 
 # Each partition's views give its own mean register latency per corner,
 # which the gate's branch must lead by.
@@ -145,6 +173,15 @@ close $file
 if {$bank_latency eq ""} {
   error "cts: no slow latency in $latency_file"
 }
+# Each gate takes the size that brings its registers nearest the mean, in
+# two rounds, since the mean moves with the sizes.
+if {[llength $tree_nets]} {
+  for {set round 0} {$round < 2} {incr round} {
+    balance_clock_gates [split $::env(CLOCK_GATE_LADDER) ,] $flop_mean u_bank_gate* clk $::env(CLOCK_GATE_SLEW_PS)
+    set flop_mean [flop_mean_arrival]
+  }
+}
+
 set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
 set gate_target  [expr {$flop_mean - $bank_latency}]
 puts [format "cts: mean flop arrival %.1f ps at SS, partition latency %.1f ps, gate target %.1f ps, macro target %.1f ps" \
@@ -169,7 +206,8 @@ foreach {kind entries target} [list macro $macro_pins $macro_target gate $gate_p
     lassign [lrange [$iterm getAvgXY] 1 2] x y
     set best ""
     set best_distance 0
-    foreach net [leaf_nets $root] {
+    # A clock gate that drives its registers directly is a leaf sink.
+    foreach net [leaf_nets $root [expr {[llength $tree_nets] > 0}]] {
       set distance [net_distance $net $x $y]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
@@ -195,7 +233,7 @@ foreach {kind entries target} [list macro $macro_pins $macro_target gate $gate_p
     } else {
       place_at $branch_buffer $x $y
     }
-    lappend branches [list $name $tap_buffer $iterm $target [tree_path $best]]
+    lappend branches [list $name $tap_buffer $iterm $target [tree_path $best] $best]
     incr index
   }
 }
@@ -248,60 +286,102 @@ proc chain_repeaters {name tap_buffer branch_buffer} {
 # the next two move the tap with the branch delay last measured, since a
 # new tap changes the branch's length. A gate's branch counts to the
 # gate's output, the partition's clock pin.
+proc branch_rounds {} {
+  global branches branch_delay branch_end dbu
+  for {set round 0} {$round < 3} {incr round} {
+    foreach entry $branches {
+      lassign $entry name tap_buffer iterm target path
+      set chosen ""
+      foreach step $path {
+        lassign $step net arrival
+        # The port net keeps the port buffer as its only load.
+        if {[$net getName] eq $::env(CLOCK_PORT)} {
+          continue
+        }
+        set miss [expr {abs($arrival + [dict get $branch_delay $name] - $target)}]
+        if {$chosen eq "" || $miss < $chosen_miss} {
+          set chosen $net
+          set chosen_miss $miss
+        }
+      }
+      set input [$tap_buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $chosen
+      set driver [driver_iterm $chosen]
+      if {$driver eq ""} {
+        set bterm [lindex [$chosen getBTerms] 0]
+        set box [$bterm getBBox]
+        set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tap_y [expr {([$box yMin] + [$box yMax]) / 2 + 4 * $dbu}]
+      } else {
+        lassign [lrange [$driver getAvgXY] 1 2] tap_x tap_y
+      }
+      place_at $tap_buffer $tap_x $tap_y
+      chain_repeaters $name $tap_buffer [[driver_iterm [$iterm getNet]] getInst]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach entry $branches {
+      lassign $entry name tap_buffer iterm target path
+      set tap_arrival 0.0
+      set driver [driver_iterm [[$tap_buffer findITerm A] getNet]]
+      if {$driver ne ""} {
+        set tap_arrival [pin_arrival $driver]
+      }
+      set end $iterm
+      if {[string match gate_* $name]} {
+        set end [[$iterm getInst] findITerm GCLK]
+      }
+      set end_arrival [pin_arrival $end]
+      dict set branch_delay $name [expr {$end_arrival - $tap_arrival}]
+      dict set branch_end $name $end_arrival
+      puts [format "cts: round %d %s tap %s at %.1f ps, end %.1f ps, target %.1f ps" $round $name \
+        [[[$tap_buffer findITerm A] getNet] getName] $tap_arrival $end_arrival $target]
+    }
+  }
+}
+
 set branch_delay [dict create]
+set branch_end [dict create]
 foreach entry $branches {
   dict set branch_delay [lindex $entry 0] 80.0
 }
-for {set round 0} {$round < 3} {incr round} {
-  foreach entry $branches {
-    lassign $entry name tap_buffer iterm target path
-    set chosen ""
-    foreach step $path {
-      lassign $step net arrival
-      # The port net keeps the port buffer as its only load.
-      if {[$net getName] eq $::env(CLOCK_PORT)} {
-        continue
-      }
-      set miss [expr {abs($arrival + [dict get $branch_delay $name] - $target)}]
-      if {$chosen eq "" || $miss < $chosen_miss} {
-        set chosen $net
-        set chosen_miss $miss
-      }
-    }
-    set input [$tap_buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $chosen
-    set driver [driver_iterm $chosen]
-    if {$driver eq ""} {
-      set bterm [lindex [$chosen getBTerms] 0]
-      set box [$bterm getBBox]
-      set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set tap_y [expr {([$box yMin] + [$box yMax]) / 2 + 4 * $dbu}]
-    } else {
-      lassign [lrange [$driver getAvgXY] 1 2] tap_x tap_y
-    }
-    place_at $tap_buffer $tap_x $tap_y
-    chain_repeaters $name $tap_buffer [[driver_iterm [$iterm getNet]] getInst]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  foreach entry $branches {
-    lassign $entry name tap_buffer iterm target path
-    set tap_arrival 0.0
-    set driver [driver_iterm [[$tap_buffer findITerm A] getNet]]
-    if {$driver ne ""} {
-      set tap_arrival [pin_arrival $driver]
-    }
-    set end $iterm
+branch_rounds
+
+# Root delay. With the gates at the leaves the registers are clocked early
+# against the partitions, whose own latency and the branch from the port
+# to the far partitions' clock pins cannot be shortened: in the first such
+# tree the registers' mean arrival was 363 ps at SS and the far gate's
+# output 215 ps, against a target of 121 ps. A chain of buffers between
+# the port buffer and the register tree's root delays every register and
+# result macro alike, on the path that they share, until each gate's
+# branch can meet its target.
+if {[llength $tree_nets]} {
+  set shortfall 0.0
+  dict for {name end} $branch_end {
     if {[string match gate_* $name]} {
-      set end [[$iterm getInst] findITerm GCLK]
+      set shortfall [expr {max($shortfall, $end - $gate_target)}]
     }
-    set end_arrival [pin_arrival $end]
-    dict set branch_delay $name [expr {$end_arrival - $tap_arrival}]
-    puts [format "cts: round %d %s tap %s at %.1f ps, end %.1f ps, target %.1f ps" $round $name \
-      [[[$tap_buffer findITerm A] getNet] getName] $tap_arrival $end_arrival $target]
+  }
+  set stages [expr {int(ceil($shortfall / $::env(CLOCK_ROOT_STAGE_PS)))}]
+  puts [format "cts: partition gates up to %.1f ps late, %d root delay stages" $shortfall $stages]
+  if {$stages > 0} {
+    insert_chain [$block findNet clknet_port] $stages $::env(CLOCK_BUFFER) clkbuf_root_delay clkbuf_*_tap
+    detailed_placement
+    estimate_parasitics -placement
+    set flop_mean [flop_mean_arrival]
+    set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
+    set gate_target  [expr {$flop_mean - $bank_latency}]
+    puts [format "cts: mean flop arrival %.1f ps at SS after the root delay, gate target %.1f ps, macro target %.1f ps" \
+      $flop_mean $gate_target $macro_target]
+    set branches [lmap entry $branches {
+      lassign $entry name tap_buffer iterm target path leaf
+      list $name $tap_buffer $iterm [expr {[string match gate_* $name] ? $gate_target : $macro_target}] \
+        [tree_path $leaf] $leaf
+    }]
+    branch_rounds
   }
 }
 
