@@ -80,6 +80,36 @@ clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL) $gate_s
 # spread from 411 to 514 ps at SS with a mean of 465 ps.
 set tree_nets {}
 if {[info exists ::env(CLOCK_GATE_SIZES)] && $::env(CLOCK_GATE_SIZES) ne ""} {
+  # A gate that was not cloned stays where the placer put it, which can be
+  # away from its registers: in run 122 a gate of four registers 24 um
+  # apart reached 79.5 ps of clock slew at TT after routing. Every gate
+  # outside the partitions' moves to its registers' centre.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_bank_gate* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+        incr x [expr {int($pin_x)}]
+        incr y [expr {int($pin_y)}]
+        incr count
+      }
+    }
+    if {$count} {
+      place_at $inst [expr {$x / $count}] [expr {$y / $count}]
+      incr moved
+    }
+  }
+  puts "cts: $moved clock gates placed at their registers' centre"
   set sizes [lmap entry [split $::env(CLOCK_GATE_SIZES) ,] {split $entry :}]
   size_clock_gates $sizes u_bank_gate*
   foreach port [split $::env(CLOCK_TREE_PORTS) ,] {
