@@ -227,7 +227,7 @@ TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_A
   CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R CLOCK_GATE_SPAN=20 \
   CLOCK_GATE_SIZES=8:ICGx2_ASAP7_75t_L,16:ICGx3_ASAP7_75t_L,24:ICGx4_ASAP7_75t_L \
   CLOCK_GATE_LADDER=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L \
-  CLOCK_GATE_SLEW_PS=40 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 \
+  CLOCK_GATE_SLEW_PS=40 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 CLOCK_BRANCH_DRIFT_PS=14 \
   CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 
@@ -292,10 +292,14 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # estimate, and the extraction after the reroute read up to 416 ps on 16
 # long nets of 150 to 210 um (1.6 times the aim), and 79.5 ps of clock slew
 # at TT on a gate that had stayed under the 62 ps bar at SS: the margin is
-# 40% and the clock bar 55 ps.
+# 40% and the clock bar 55 ps. Run 122's repair reached +30.2 ps of setup
+# on its estimate and the reroute read -30.0 ps, and the flat timing of
+# both levels read -10.5 ps of hold at FF out of a partition where the
+# top with the partition's views read +0.5 ps: the margins are 50 ps and
+# 20 ps.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
+  SETUP_MARGIN=50 HOLD_MARGIN=20 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \

@@ -212,8 +212,20 @@ if {[llength $tree_nets]} {
   }
 }
 
+# The register tree's wires read later on the extraction than on the
+# placement's estimate, and the partition gates' branches of strong
+# buffers hardly move: in run 122 the registers' mean arrival moved by
+# +14.5 ps at SS and the four gates' outputs by -10.2 to +20.0 ps (mean
+# +0.9 ps), and the partition beside the far-east gate (u_bank3) was
+# clocked up to 76.6 ps against the top's port registers. The gates aim
+# CLOCK_BRANCH_DRIFT_PS later than the estimate's mean, so that they meet
+# it after routing.
+set branch_drift 0.0
+if {[info exists ::env(CLOCK_BRANCH_DRIFT_PS)]} {
+  set branch_drift $::env(CLOCK_BRANCH_DRIFT_PS)
+}
 set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
-set gate_target  [expr {$flop_mean - $bank_latency}]
+set gate_target  [expr {$flop_mean - $bank_latency + $branch_drift}]
 puts [format "cts: mean flop arrival %.1f ps at SS, partition latency %.1f ps, gate target %.1f ps, macro target %.1f ps" \
   $flop_mean $bank_latency $gate_target $macro_target]
 
@@ -403,7 +415,7 @@ if {[llength $tree_nets]} {
     estimate_parasitics -placement
     set flop_mean [flop_mean_arrival]
     set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
-    set gate_target  [expr {$flop_mean - $bank_latency}]
+    set gate_target  [expr {$flop_mean - $bank_latency + $branch_drift}]
     puts [format "cts: mean flop arrival %.1f ps at SS after the root delay, gate target %.1f ps, macro target %.1f ps" \
       $flop_mean $gate_target $macro_target]
     set branches [lmap entry $branches {
