@@ -213,21 +213,19 @@ top-place: $(TOP)/3_place.odb
 # BUFx12 (LVT) stages took 38 ps each and its ICGx2 75 ps.
 #
 # Clock gates at the leaves (run 122): each gate, cloned to at most 24
-# registers within a 20 um half perimeter and placed at their centre,
-# drives its registers without a subtree, sized first by its sink count and
-# then, from the ladder, to the size that brings its registers nearest the
-# mean arrival with a slew of at most 40 ps at SS on the placement's
-# estimate. In run 122, with 30 um and 50 ps, a gate of four registers 24 um
-# apart reached 79.5 ps at TT after routing. The tree builder gets only the clock ports' nets, and a
+# registers within a 30 um half perimeter, drives its registers without a
+# subtree, sized first by its sink count and then, from the ladder, to the
+# size that brings its registers nearest the mean arrival with a slew of at
+# most 50 ps at SS. The tree builder gets only the clock ports' nets, and a
 # chain of root delay stages, counted at 24 ps each, lets the far
 # partition gates meet their target.
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
   PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
-  CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R CLOCK_GATE_SPAN=20 \
+  CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R CLOCK_GATE_SPAN=30 \
   CLOCK_GATE_SIZES=8:ICGx2_ASAP7_75t_L,16:ICGx3_ASAP7_75t_L,24:ICGx4_ASAP7_75t_L \
   CLOCK_GATE_LADDER=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L \
-  CLOCK_GATE_SLEW_PS=40 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 CLOCK_BRANCH_DRIFT_PS=14 \
+  CLOCK_GATE_SLEW_PS=50 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 \
   CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 
@@ -288,18 +286,9 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # partial reroute of changed nets met over a million violations in its
 # first iteration, against 20,127 for the full route, and was stopped. The
 # full route converged in 12 iterations there, so 30 bound the stage's time.
-# In run 122 the repair aimed 20% below the 320 ps slew limit on its
-# estimate, and the extraction after the reroute read up to 416 ps on 16
-# long nets of 150 to 210 um (1.6 times the aim), and 79.5 ps of clock slew
-# at TT on a gate that had stayed under the 62 ps bar at SS: the margin is
-# 40% and the clock bar 55 ps. Run 122's repair reached +30.2 ps of setup
-# on its estimate and the reroute read -30.0 ps, and the flat timing of
-# both levels read -10.5 ps of hold at FF out of a partition where the
-# top with the partition's views read +0.5 ps: the margins are 50 ps and
-# 20 ps.
-TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=40 ECO_CLOCK_SLEW_PS=55 ECO_CLOCK_ROUNDS=2 \
+TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=50 HOLD_MARGIN=20 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \

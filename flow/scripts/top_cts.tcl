@@ -80,36 +80,6 @@ clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL) $gate_s
 # spread from 411 to 514 ps at SS with a mean of 465 ps.
 set tree_nets {}
 if {[info exists ::env(CLOCK_GATE_SIZES)] && $::env(CLOCK_GATE_SIZES) ne ""} {
-  # A gate that was not cloned stays where the placer put it, which can be
-  # away from its registers: in run 122 a gate of four registers 24 um
-  # apart reached 79.5 ps of clock slew at TT after routing. Every gate
-  # outside the partitions' moves to its registers' centre.
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_bank_gate* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL" || [llength [$output getBTerms]]} {
-      continue
-    }
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
-        incr x [expr {int($pin_x)}]
-        incr y [expr {int($pin_y)}]
-        incr count
-      }
-    }
-    if {$count} {
-      place_at $inst [expr {$x / $count}] [expr {$y / $count}]
-      incr moved
-    }
-  }
-  puts "cts: $moved clock gates placed at their registers' centre"
   set sizes [lmap entry [split $::env(CLOCK_GATE_SIZES) ,] {split $entry :}]
   size_clock_gates $sizes u_bank_gate*
   foreach port [split $::env(CLOCK_TREE_PORTS) ,] {
@@ -212,20 +182,8 @@ if {[llength $tree_nets]} {
   }
 }
 
-# The register tree's wires read later on the extraction than on the
-# placement's estimate, and the partition gates' branches of strong
-# buffers hardly move: in run 122 the registers' mean arrival moved by
-# +14.5 ps at SS and the four gates' outputs by -10.2 to +20.0 ps (mean
-# +0.9 ps), and the partition beside the far-east gate (u_bank3) was
-# clocked up to 76.6 ps against the top's port registers. The gates aim
-# CLOCK_BRANCH_DRIFT_PS later than the estimate's mean, so that they meet
-# it after routing.
-set branch_drift 0.0
-if {[info exists ::env(CLOCK_BRANCH_DRIFT_PS)]} {
-  set branch_drift $::env(CLOCK_BRANCH_DRIFT_PS)
-}
 set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
-set gate_target  [expr {$flop_mean - $bank_latency + $branch_drift}]
+set gate_target  [expr {$flop_mean - $bank_latency}]
 puts [format "cts: mean flop arrival %.1f ps at SS, partition latency %.1f ps, gate target %.1f ps, macro target %.1f ps" \
   $flop_mean $bank_latency $gate_target $macro_target]
 
@@ -415,7 +373,7 @@ if {[llength $tree_nets]} {
     estimate_parasitics -placement
     set flop_mean [flop_mean_arrival]
     set macro_target [expr {$flop_mean + $::env(MACRO_CLOCK_OFFSET)}]
-    set gate_target  [expr {$flop_mean - $bank_latency + $branch_drift}]
+    set gate_target  [expr {$flop_mean - $bank_latency}]
     puts [format "cts: mean flop arrival %.1f ps at SS after the root delay, gate target %.1f ps, macro target %.1f ps" \
       $flop_mean $gate_target $macro_target]
     set branches [lmap entry $branches {
