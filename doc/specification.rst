@@ -1124,7 +1124,20 @@ idle-power      activity read under the scope ``exm_tb``         ``activity/idle
 Results
 -------
 
-Run 120, the top's last routed database (RTL of commit 24978c4), gave the
+Run 122, the top's best routed database (RTL and SDC of commit 85604ce,
+clock gates at the leaves of the tree), gave the following own-check
+figures: flat setup -30.0 ps at SS and flat hold -10.5 ps at FF out of
+``u_bank3``, with setup across the partition boundary met (+39.5 ps into a
+partition, +43.1 ps out of one); skew at the port registers met on ten of
+sixteen directions and missed into and out of ``u_bank3`` (up to 76.6 ps
+at SS and 68.1 ps at FF), into ``u_bank0`` at SS (47.6 ps) and into
+``u_bank2`` at FF (53.6 ps) against 47 ps; utilization 53.0% and 51.5%,
+SLVT 10.4%, 4.6% and 8.5%, channels 10.78 um, aspect 1.065; idle power
+10.5% of load at TT and 13.4% at SS; scan shift through 4 and 21 chains
+(2,023 and 14,791 flops). Sign-off's static IR drop of the top read VDD
+0.52% and VSS 0.72%.
+
+Run 120 (RTL of commit 24978c4) gave the
 following own-check figures: flat setup -55.2 ps at SS and flat hold -19.4
 ps at FF and -5.1 ps at SS, with setup across the partition boundary met
 (+65.1 ps into a partition, +26.7 ps out of one) and hold out of
@@ -1241,14 +1254,17 @@ The following weaknesses of the RTL are known and are not removed.
   at the first edge. The handshake has no formal proof.
 
 The implementation leaves the following misses, each with its figure in
-the README and in the pending list. Run 120's sign-off run closed the
-top's gate-level simulation, RTL match and routing, and left setup (-55.2
-ps), hold (-19.4 ps at FF), slew on 28 pins, four scan ports without a
-port buffer, clock slew on 25 pins at TT and the skew across the levels
-open. The top's register tree spreads over 160 ps at SS, and the global
-route's estimate drifts by up to 139 ps from the extraction on the worst
-ends, so the repair before routing works on figures that do not hold.
-The items below give the history of each.
+the README and in the pending list. Run 122's sign-off run closed the
+top's hold at every corner, gate-level simulation, RTL match, routing and
+the scan port buffers, and left setup (-30.0 ps at SS), slew on 16 pins,
+clock slew on 5 pins at TT, and, in the own checks, flat hold out of
+``u_bank3`` (-10.5 ps at FF) and the skew across the levels beside
+``u_bank3`` open. With the clock gates at the leaves of the top's tree,
+the registers spread over 59 ps at SS on the estimate (95 ps before) and
+70 ps on the extraction. The ECO's full reroute moves the repaired setup
+by 60 ps or more, and in runs 123 and 124 the core reset's buffer tree,
+from one synchronous reset register across the whole spine, decided the
+setup after routing. The items below give the history of each.
 
 - In run 113 the partition clocks arrived 40 to 170 ps after the top's
   balance point, because the branches to the partition gates were slow

@@ -14,22 +14,22 @@ SystemVerilog to GDS on both levels.
 
 The partition `exm_bank` is signed off: SIGNOFF PASS in runs 010 and 011,
 and again in run 013, rebuilt from an empty build folder on commit
-`1958ee7` under the die-area goal of 20,776 um2. The top `exm` is **not
-signed off**. Run 120 rebuilt it from synthesis on the RTL of commit
-`24978c4` with the flow of commit `1dd9999`, through clock gate clones,
-scan chains stitched again by clock leaf after the tree, routing, the ECO
-stage with a full reroute, finish and GDS, and its whole sign-off run
-gave SIGNOFF OPEN: 26 checks passed, and slack, clocks and electrical
-failed on items of the pending list. Gate-level simulation, the RTL
-match, routing, LVS, DRC on the drawn windows and static IR drop pass
-there, and the own idle power check passes. Setup at SS (-55.2
-ps), hold (-19.4 ps at FF), slew on 28 pins, four scan ports without a
-port buffer, clock slew at TT and the skew at the port registers across
-the levels remain open, each listed in `signoff/pending` with its figure.
-The main cause of the timing misses is that the global route's estimate
-does not hold after routing: the top's register tree spreads from 370.6
-to 544.1 ps at SS, and the worst ends drift by -67 to -139 ps from the
-estimate to the extraction (run 120, record "Runs 119 and 120").
+`1958ee7` under the die-area goal of 20,776 um2, and its whole sign-off run
+passes again on this hand-off's closing commit. The top `exm` is **not
+signed off**. Run 122 rebuilt it from synthesis on the RTL and SDC of
+commit `85604ce` with the top's clock gates at the leaves of its tree
+(flow of commit `3e61b32`), through routing, the ECO stage, finish and
+GDS. Its whole sign-off run on the closing commit leaves setup (-30.0 ps
+at SS on 11 endpoints), slew on 16 pins and clock slew at TT on 5 pins
+open; hold now passes at every corner in both modes, and gate-level
+simulation, the RTL match, routing, LVS, DRC on the drawn windows, static
+IR drop and the mutant bars pass. Flat timing across both levels misses
+setup by 30.0 ps and hold by 10.5 ps at FF out of `u_bank3`, and the skew
+at the port registers across the levels reaches 76.6 ps against 47 ps
+beside `u_bank3`. Runs 123 and 124 tried two further sets of fixes from
+run 122's misses on the same placement and read worse, on the core
+reset's buffer tree (record "Runs 122 to 124"). Each open item is listed
+in `signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -37,128 +37,134 @@ Figures come from the runs named in the last column (records under `runs/`).
 Runs 010 and 011 were built with the flow scripts of commit `ad6f991` and
 the RTL of commit `8dc919e`, except that run 011 judged the RTL of
 `a323897`. Run 013 rebuilt the partition with the scripts and RTL of commit
-`1958ee7`, whose partition files are those of `a323897`. Run 120 was built
-with the scripts of commit `1dd9999` and the RTL of `24978c4`, and judged
-by the whole sign-off run on commit `e126fe1` with this hand-off's pending
-list. The changes after `1dd9999` (the chain reorder keeps the scan port
-buffers, the top's placement repairs to a fanout of 16, and the two-cycle
-path from the request copy to the ring response of `858843b`) are not yet
-built at the top, apart from run 121's placement to global route, which
-has the first two. Sign-off figures are
-those of `signoff run` (version 1.6d), with extracted parasitics, both
-modes and the SS, TT and FF corners, and the own checks of run 120 ran on
+`1958ee7`, whose partition files are those of `a323897`, and its database
+was judged again by the whole sign-off run on commit `1c8c334`. Run 122
+was built with the RTL and SDC of commit `85604ce`, placed with the flow
+of that commit and taken from the clock tree on with the flow of commit
+`3e61b32`, and judged by the whole sign-off run on commit `1c8c334` with
+this hand-off's pending list (`runs/signoff_exm.txt`). Sign-off figures
+are those of `signoff run` (version 1.6d), with extracted parasitics, both
+modes and the SS, TT and FF corners, and the own checks of run 122 ran on
 both levels' final netlists and sign-off's extracted SPEF.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps, sign-off, extracted | 010, 011, 013 |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -55.2 ps on 36 endpoints, sign-off (missed) | 120 |
-| Hold at FF | at least 0 in both modes | partition +6.2 ps; top -19.4 ps on 22 endpoints, and -5.1 ps at SS, -10.3 ps at TT (missed) | 013, 120 |
-| Flat timing across both levels | setup and hold met | setup -55.2 ps at SS, hold -19.4 ps at FF (missed); boundary setup met (+65.1 ps into, +26.7 ps out of the partitions), boundary hold -17.1 ps at FF out of `u_bank2` (missed) | 120 |
-| Clock skew at port registers across levels | at most 47 ps | missed at SS on every copy (up to 80.4 ps) and at FF on five of eight (up to 72.8 ps); the partitions' port registers span 15 ps, the top's 108 ps | 120 |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -30.0 ps on 11 endpoints, sign-off (missed) | 122 |
+| Hold at FF | at least 0 in both modes | partition +6.2 ps; top +0.5 ps, met at SS, TT and FF in both modes | 013, 122 |
+| Flat timing across both levels | setup and hold met | setup -30.0 ps at SS, hold -10.5 ps at FF out of `u_bank3` (missed); boundary setup met (+39.5 ps into, +43.1 ps out of the partitions) | 122 |
+| Clock skew at port registers across levels | at most 47 ps | missed into and out of `u_bank3` (76.6 ps at SS, 68.1 ps at FF), into `u_bank0` at SS (47.6 ps) and into `u_bank2` at FF (53.6 ps); met on the other ten of sixteen | 122 |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | bench workload |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in banks 0 to 3 | sim-latency |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in banks 0 to 3 | sim-latency |
-| Coverage, lines and branches | at least 90% each | top 100% and 100% (1,112 lines, 492 branches), partition 100% and 100% | 120, 013 |
-| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 120 |
+| Coverage, lines and branches | at least 90% each | top 100% and 100%, partition 100% and 100% | 122, 013 |
+| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 122 |
 | Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 013 |
-| Gate-level simulation | every run from every start | partition 10 of 10; top every run of both netlists | 013, 120 |
+| Gate-level simulation | every run from every start | partition 10 of 10; top every run of both netlists | 013, 122 |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | 013 |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis (Yosys count), 29,336 placed | 120 |
-| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | check-levels 120 |
-| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | check-levels 120 |
-| Outline | near square | die 352.08 x 330.48 um, aspect 1.065 | check-levels 120 |
-| SLVT share | at most 35% | partition 10.4%, top 5.3%, all 8.7% | check-levels 120 |
-| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.63%, VSS 0.86% | 010, 120 |
-| Idle to load power, standard cells | at most 15% | 9.5% at TT, 12.5% at SS (7.0% and 10.3% in run 116) | idle-power 120 |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops, the top's chains stitched again by clock leaf | sim-scan 120 |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis (Yosys count), 28,240 placed | 122 |
+| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | check-levels 122 |
+| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | check-levels 122 |
+| Outline | near square | die 352.08 x 330.48 um, aspect 1.065 | check-levels 122 |
+| SLVT share | at most 35% | partition 10.4%, top 4.6%, all 8.5% | check-levels 122 |
+| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.52%, VSS 0.72% | 010, 122 |
+| Idle to load power, standard cells | at most 15% | 10.5% at TT, 13.4% at SS | idle-power 122 |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | sim-scan 122 |
 | Reset, four-state | no unknown control output | 87 signals known | sim-reset |
-| Routing, DRC, LVS | clean | partition clean (DRC on two draws of 45 of 224 windows); top 0 routing violations, LVS clean, DRC clean on the 245 of 1,224 windows that the deck drew | 013, 120 |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open (missed) | 013, 120 |
+| Routing, DRC, LVS | clean | partition clean (DRC on two draws of 45 of 224 windows); top 0 routing violations, LVS clean, DRC clean on the 245 of 1,224 windows that the deck drew | 013, 122 |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 checks); top SIGNOFF OPEN, 26 checks passed, slack, clocks and electrical open (missed) | 013, 122 |
 
 ## Closed and open
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
-ways, frozen at `a323897` with two changes after freeze, each with its
-reason (`0e82100`; `d754d19`, `6c346ea`, `24978c4`); the testbenches of both
-levels, with coverage at 100% and the mutant bars met on both levels, in
-CI; one SDC per mode and level; the partition from synthesis through scan,
-floorplan, power grid, placement, clock tree, routing, an ECO stage on the
-routed database, fill and GDS to SIGNOFF PASS (runs 010, 011 and 013, the
-last rebuilt from an empty build folder under the die-area goal), with its
+ways, frozen at `a323897` with changes after freeze, each with its reason
+(`0e82100`; `d754d19`, `6c346ea`, `24978c4`; `858843b`); the testbenches of
+both levels, with coverage at 100% and the mutant bars met on both levels,
+in CI; one SDC per mode and level, with the two-cycle path from the
+request copy to the ring response and its assertion; the partition from
+synthesis through scan, floorplan, power grid, placement, clock tree,
+routing, an ECO stage on the routed database, fill and GDS to SIGNOFF PASS
+(runs 010, 011 and 013, the last rebuilt from an empty build folder under
+the die-area goal, and judged again on the closing commit), with its
 hand-off views (abstract, Liberty at SS, TT and FF, each written in a
 session of its own, netlist, SPEF, SDC and GDS); the top from the
-partition's views through the same stages, with clock gate clones and
-scan chains stitched again by clock leaf, to a routed database, GDS and a
-whole sign-off run (run 120); the near-square die; the top's gate-level
-simulation from every start on both netlists, RTL match, routing, LVS,
-static IR drop (VDD 0.63%, VSS 0.86%) and idle power; the own simulations
+partition's views through the same stages to a routed database, GDS and a
+whole sign-off run (run 122); the near-square die; at the top, hold at
+every corner in both modes, gate-level simulation from every start on
+both netlists, RTL match, routing, LVS, static IR drop (VDD 0.52%, VSS
+0.72%), DRC on the drawn windows and idle power; the own simulations
 (reset, issue-to-hit per bank, scan shift through every chain) and the own
 checks (flat timing, level checks, idle power), each seen failing on a bad
-input; the whole sign-off runs of both levels; the outlines at freeze.
+input; the outlines at freeze.
 
-Changes made in this hand-off, with what they gave (runs 119 and 120):
+Changes made in this hand-off, with what they gave (runs 122 to 124,
+record "Runs 122 to 124: clock gates at the leaves of the top"):
 
-- The register block takes every write select from a register, so a clock
-  gate's enable is a register and one AND; run 116's worst path, into a
-  gate enable from `register_address`, is gone.
-- Clock gates over 24 registers are cloned at their registers (51 gates
-  into 299), since a large gate's clock arrived 224 ps ahead of its
-  registers'.
-- The chains are stitched again by clock leaf after the tree: ends short
-  of hold before repair fell from 4,265 to 1,273 and hold buffers from
-  7,252 to 2,251 on the same placement flow.
-- The testbench draws planned buckets among empty ones, so test aging
-  passes from every random start; every top assertion waits for a reset
-  seen at three edges. Mutant 101 is caught by a new check in
-  scanner_race.
-- The ECO's repair times changed nets on the placement's estimate under
-  the extraction, and the top's ECO routes every net again on a global
-  route built from the empty design.
+- The top's tree stage puts every clock gate at a leaf: gates are cloned
+  to at most 24 registers within 30 um, each drives its registers without
+  a subtree, and is sized to bring its registers to the mean arrival; the
+  tree builder gets only the clock ports' nets, and a chain of root delay
+  stages lets the far partition gates meet their target. The registers'
+  spread fell from 95 ps to 59 ps (1st to 99th percentile, estimate at
+  SS), the extracted setup before the ECO from -108.9 ps (run 120) to
+  -51.9 ps, and after the ECO from -55.2 ps to -30.0 ps; hold passes at
+  every corner, and the hold buffers after the tree fell from 2,906 to
+  2,252.
+- The two-cycle path from the request copy to the ring response
+  (`858843b`), the scan port buffers kept by the chain reorder (`575afc9`)
+  and the placement's fanout limit of 16 (`e126fe1`) are built: the four
+  scan ports have their buffers again.
+- Runs 123 and 124 tried the next fixes from run 122's misses (gates at
+  their registers' centre within 20 um and a 40 ps balance slew; the
+  partition gates 14 ps later; ECO margins of 50 ps and 20 ps). Both read
+  worse on the extraction before their ECO (-91.2 and -107.3 ps) on the
+  core reset's buffer tree; run 123's ECO ended at -130.4 ps and run 124's
+  stopped on global route congestion. Their settings stay in commits
+  `7a88fe1` and `1c8c334` and were taken back out: the closing commit's
+  top flow is run 122's (that of `3e61b32`), and run 122 is the top's
+  best database.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top setup at SS: -55.2 ps on 36 endpoints (run 120), the worst from
-  `u_core.c_hit[12]` to an address pin of the east result macro, whose
-  clock arrives 144 ps before the launching flop's. The ECO's repair
-  reached +30.5 ps on its estimate, and the full reroute lost it.
-- Run 121 rebuilt the top from placement with the flow of `e126fe1` and
-  reached global route at -60.0 ps setup and +5.5 ps hold, with 1,291 hold
-  buffers after the tree instead of 2,906. Its detailed route converged
-  to 0 violations and its extraction read -92.8 ps setup and -2.3 ps hold
-  (with the SDC of `858843b`, which its ECO stage read); the ECO stage was
-  stopped at the close of this hand-off. Its worst path, and run 120's at global route, is
-  the read multiplexer from `register_address` to `ring_response_data`,
-  which has two cycles since the access follows the copy of the request
-  by two (`d754d19`). Commit `858843b` states it as a two-cycle path in
-  the SDC, with the ring target's assertion `address_held_for_access`,
-  seen failing on a bad RTL copy; it is not yet built at the top.
-- Top hold: -19.4 ps at FF on 22 endpoints, -5.1 ps at SS and -10.3 ps at
-  TT (run 120), after the ECO's full reroute.
-- Estimate against extraction: the register tree spreads 370.6 to 544.1
-  ps at SS on the extraction (347.5 to 511.0 ps on the estimate), and the
-  worst 20 ends drift by -67 to -139 ps. On the partition the drift comes
-  from nets of high fanout whose detailed route chains their pins; a
-  fanout limit of 16 for repair is the next step, not yet in the flow.
-- Skew at the port registers across the levels: up to 80.4 ps at SS and
-  72.8 ps at FF against 47 ps; the partitions' port registers span 15 ps
-  and the top's 108 ps, so the top's tree is the cause.
-- Slew: 28 pins over 320 ps at SS, worst 388.9 ps.
-- Clock slew at TT: 97.9 ps against 60 ps on 25 of 6,699 register clock
-  pins.
-- Four scan ports (`scan_out[16]`, `[17]`, `[18]`, `[20]`) without a port
-  buffer in run 120, since the chain reorder joined them to their last
-  flop; commit `575afc9` keeps the buffers and is not yet built at the top.
+- Top setup at SS: -30.0 ps on 11 endpoints (run 122), from
+  `u_core.a_pattern_select[2]` to `cmd_key[58]`, whose clock comes 40 ps
+  before the launching flop's. The ECO's repair reached +30.2 ps on its
+  estimate and the full reroute lost 60 ps. In runs 123 and 124 the core
+  reset's buffer tree (one synchronous reset register for the whole core,
+  11 buffers deep) decides the setup and drifts by up to 160 ps from the
+  repair's estimate to the extraction; a reset register for each unit is
+  the next fix, an RTL change after freeze.
+- Run 122 placed the top on 8 threads and ran the later stages on 12;
+  runs repeat exactly only at the same thread count, so a rebuild by
+  `make top-gds` gives run 122's database only with those counts
+  (`make top-place NUM_CORES=8`, then `make top-gds NUM_CORES=12`). No
+  rebuild of the top from an empty build folder on the closing commit was
+  run.
+- Slew: 16 pins over 320 ps at SS, worst 415.9 ps on a placement buffer
+  driving 155 um of wire (run 122).
+- Clock slew at TT: 79.5 ps against 60 ps on 5 register clock pins, all
+  behind one gate of four registers 24 um apart (run 122).
+- Flat timing across both levels: setup -30.0 ps at SS and hold -10.5 ps
+  at FF out of `u_bank3`, where the top timed with the partition's views
+  reads +0.5 ps (run 122).
+- Skew at the port registers across the levels: into and out of
+  `u_bank3` up to 76.6 ps at SS and 68.1 ps at FF, into `u_bank0` 47.6 ps
+  at SS and into `u_bank2` 53.6 ps at FF, against 47 ps; `u_bank3` is
+  clocked about 15 ps before the other partitions and the top's port
+  registers beside the east partitions come latest.
 - The DRC decks draw part of the windows: the top's deck drew 245 of
-  1,224 in run 120's sign-off run, and a further draw (`--seed 2`) was
-  started and stopped unfinished at the close of this hand-off; the partition's deck drew
-  45 of 224 windows in each of two draws, both clean. The rest are not
-  checked.
+  1,224 in run 122's sign-off run, and two further draws on run 122
+  (`--seed 2`, `--seed 3`) are recorded in `runs/README.rst`; the
+  partition's deck drew 45 of 224 windows in each of two draws, both
+  clean. The rest are not checked.
 - The ECO's partial reroute of changed nets (`ECO_REROUTE=changed`) met
-  over a million violations on run 119 and is not used.
+  over a million violations on run 119 and is not used; the full reroute
+  moves the repaired setup by 60 ps or more.
 - Top mutant survivors 20, 24, 28 and 97 show at no port; no proof was
   run. They are listed in the specification's Verification section.
+- An 8-line assertion-reset block repeats in 11 RTL files; a shared
+  module could replace it at the next RTL change.
 
 ## RTL freeze
 
