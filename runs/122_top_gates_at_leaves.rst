@@ -146,7 +146,8 @@ its estimate with 9,237 cells added or changed (632 hold buffers), and the
 full global route that follows stopped on congestion (GRT-0116).
 
 Run 122 therefore stays the top's best routed database, and its whole
-sign-off run on the closing commit is in ``runs/signoff_exm.txt``. The
+sign-off run on commit 1c8c334 is in ``runs/signoff_exm.txt``; the
+sign-off inputs of that commit are those of the closing commit. The
 closing commit takes the top's tree stage and settings back to those of
 commit 3e61b32, so that the flow builds run 122; the settings of runs 123
 and 124 stay in commits 7a88fe1 and 1c8c334.

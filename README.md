@@ -15,11 +15,11 @@ SystemVerilog to GDS on both levels.
 The partition `exm_bank` is signed off: SIGNOFF PASS in runs 010 and 011,
 and again in run 013, rebuilt from an empty build folder on commit
 `1958ee7` under the die-area goal of 20,776 um2, and its whole sign-off run
-passes again on this hand-off's closing commit. The top `exm` is **not
+passes again on commit `1c8c334`. The top `exm` is **not
 signed off**. Run 122 rebuilt it from synthesis on the RTL and SDC of
 commit `85604ce` with the top's clock gates at the leaves of its tree
 (flow of commit `3e61b32`), through routing, the ECO stage, finish and
-GDS. Its whole sign-off run on the closing commit leaves setup (-30.0 ps
+GDS. Its whole sign-off run on commit `1c8c334` leaves setup (-30.0 ps
 at SS on 11 endpoints), slew on 16 pins and clock slew at TT on 5 pins
 open; hold now passes at every corner in both modes, and gate-level
 simulation, the RTL match, routing, LVS, DRC on the drawn windows, static
@@ -86,7 +86,7 @@ request copy to the ring response and its assertion; the partition from
 synthesis through scan, floorplan, power grid, placement, clock tree,
 routing, an ECO stage on the routed database, fill and GDS to SIGNOFF PASS
 (runs 010, 011 and 013, the last rebuilt from an empty build folder under
-the die-area goal, and judged again on the closing commit), with its
+the die-area goal, and judged again on commit `1c8c334`), with its
 hand-off views (abstract, Liberty at SS, TT and FF, each written in a
 session of its own, netlist, SPEF, SDC and GDS); the top from the
 partition's views through the same stages to a routed database, GDS and a
