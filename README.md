@@ -154,10 +154,10 @@ Open, each listed in `signoff/pending` with its figure:
   clocked about 15 ps before the other partitions and the top's port
   registers beside the east partitions come latest.
 - The DRC decks draw part of the windows: the top's deck drew 245 of
-  1,224 in run 122's sign-off run, and two further draws on run 122
-  (`--seed 2`, `--seed 3`) are recorded in `runs/README.rst`; the
-  partition's deck drew 45 of 224 windows in each of two draws, both
-  clean. The rest are not checked.
+  1,224 in run 122's sign-off run and 245 in each of two further draws on
+  run 122 (`--seed 2`, `--seed 3`), all clean, at most 735 windows in
+  all; the partition's deck drew 45 of 224 windows in each of two draws,
+  both clean. The rest are not checked.
 - The ECO's partial reroute of changed nets (`ECO_REROUTE=changed`) met
   over a million violations on run 119 and is not used; the full reroute
   moves the repaired setup by 60 ps or more.
