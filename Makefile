@@ -381,3 +381,6 @@ check-flow-bad: $(BANK)/3_place.odb
 include flow/exm/rules.mk
 include scripts/sim.mk
 include scripts/checks.mk
+-include scripts/views.mk
+-include scripts/sim_directed.mk
+-include scripts/signoff.mk

@@ -6,11 +6,17 @@ TOP        := $(BUILD)/exm
 TOP_CONFIG := flow/exm/config.mk
 TOP_VIEWS  := $(TOP)/bank_views
 
+# Thread counts of the top's stages. Results repeat exactly only at the
+# same count, and run 122 was placed on 8 threads and routed on 12.
+TOP_PLACE_CORES ?= 8
+TOP_ROUTE_CORES ?= 12
+top_cores = $(if $(filter 1_% 2_% 3_%,$(1)),$(TOP_PLACE_CORES),$(TOP_ROUTE_CORES))
+
 ORFS_TOP := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(abspath $(TOP)/orfs) \
   FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(TOP_PLACE_CORES) \
   DONT_USE_CELLS="$(DONT_USE)" \
   BANK_VIEWS=$(abspath $(TOP_VIEWS))
 
@@ -34,7 +40,7 @@ define top_stage
 	set -a && . $(TOP)/stage.env && set +a && \
 	  env $(3) REPORTS=$(TOP)/reports STAGE_ODB=$@ \
 	  /usr/bin/time -f '$(2): %e s elapsed, %M KB peak' \
-	  $(OPENROAD) $(1) 2>&1 | tee $(TOP)/logs/$(2).log
+	  openroad -no_splash -threads $(call top_cores,$(2)) -exit $(1) 2>&1 | tee $(TOP)/logs/$(2).log
 	test -s $@
 endef
 
@@ -292,13 +298,29 @@ TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
-	  $(TOP_ECO_SETTINGS))
+	  $(TOP_ECO_SETTINGS) ECO_BOUNDARY_HOLD_PS=)
+
+# A second round on the ECO's database takes up only the nets that it
+# changes, so the rest keep the wires that were extracted. Run 122's full
+# reroute after the first round moved setup from the repair's +30.2 ps to
+# -30.0 ps. Its margins are smaller for that reason, and the registers that
+# capture partition outputs get the hold margin that flat timing asks for.
+TOP_ECO2_SETTINGS := ECO_REROUTE=changed SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_BOUNDARY_HOLD_PS=20
+
+$(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE
+	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/eco.settings constraints/exm.func.sdc \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/open.tcl,$(TOP_ECO_SETTINGS) $(TOP_ECO2_SETTINGS), \
+	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
+
+$(TOP)/5_4_eco.odb: $(TOP)/eco2.stamp
+	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_4_eco,ROUTE_ODB=$(TOP)/5_3_eco.odb $(ECO_SETTINGS) \
+	  $(TOP_ECO_SETTINGS) $(TOP_ECO2_SETTINGS))
 
 # The finish stage takes the ECO's database. With TOP_ECO=0 it takes the
 # routed one and the ECO stage is left out, as in run 114, whose detailed
 # route alone took most of the session.
 TOP_ECO ?= 1
-TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP)/5_3_eco.odb)
+TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP)/5_4_eco.odb)
 
 $(TOP)/finish.stamp: $(TOP_FINISH_INPUT) $(BANK)/finish.settings FORCE
 	$(call top_stamp,$(TOP_FINISH_INPUT) $(BANK)/finish.settings constraints/exm.func.sdc \
@@ -323,7 +345,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_3_eco.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-finish: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 

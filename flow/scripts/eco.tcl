@@ -16,6 +16,9 @@ set block   [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# Reports are named after the stage, since the top runs a second round.
+set stage [file rootname [file tail $::env(STAGE_ODB)]]
+
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
@@ -24,7 +27,7 @@ define_process_corner -ext_model_index 0 X
 
 proc extracted_timing {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(REPORTS) eco_extracted.spef]
+  set spef [file join $::env(REPORTS) ${::stage}_extracted.spef]
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
@@ -48,9 +51,9 @@ lassign [slack_summary] setup_before hold_before hold_scan_before electrical_bef
 puts [format "eco: before repair setup %.1f ps, hold %.1f ps, hold with scan_en free %.1f ps, %d slew or capacitance misses" \
   $setup_before $hold_before $hold_scan_before $electrical_before]
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 \
-  > $reports/5_3_eco_setup_before.rpt
+  > $reports/${stage}_setup_before.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 \
-  > $reports/5_3_eco_hold_before.rpt
+  > $reports/${stage}_hold_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -139,7 +142,7 @@ if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
       incr touched
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
   # With "changed", a net is taken up when it joins a cell that the repair
   # added, resized or moved, or when its pins differ from before.
@@ -189,7 +192,7 @@ if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
 
   proc eco_detailed_route {reports} {
     detailed_route \
-      -output_drc $reports/5_3_eco_drc.rpt \
+      -output_drc $reports/${::stage}_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
       -verbose 1
   }
@@ -224,11 +227,11 @@ if {$setup_before < 0 || $hold_scan_before < 0 || $electrical_before > 0} {
 
 lassign [slack_summary] setup_after hold_after hold_scan_after electrical_after
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 \
-  > $reports/5_3_eco_setup_after.rpt
+  > $reports/${stage}_setup_after.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 \
-  > $reports/5_3_eco_hold_after.rpt
+  > $reports/${stage}_hold_after.rpt
 
-set summary [open $reports/5_3_eco_summary.txt w]
+set summary [open $reports/${stage}_summary.txt w]
 puts $summary [format "%-24s %10s %10s" figure before after]
 puts $summary [format "%-24s %10.1f %10.1f" setup_wns_slow_ps $setup_before $setup_after]
 puts $summary [format "%-24s %10.1f %10.1f" hold_wns_fast_ps $hold_before $hold_after]

@@ -111,7 +111,7 @@ proc split_slow_clock_leaves {} {
 # new session holds none, and one built over the detailed wires left nets
 # routed to only some of their pins (RSZ-0074, run 119).
 proc reread_extraction {} {
-  set spef [file join $::env(REPORTS) eco_extracted.spef]
+  set spef [file join $::env(REPORTS) ${::stage}_extracted.spef]
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -155,9 +155,46 @@ proc detailed_placement {args} {
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
   if {$::env(ECO_REROUTE) eq "all"} {
-    global_route_once -congestion_report_file [file join $::env(REPORTS) 5_3_eco_congestion_full.rpt]
+    global_route_once -congestion_report_file [file join $::env(REPORTS) ${::stage}_congestion_full.rpt]
   }
   detailed_route_once {*}$args
+}
+
+# Hold out of the partitions: flat timing of both levels on run 122 read
+# -10.5 ps at FF from u_bank3's result registers into the core's c_rdata
+# registers, where the partition's views read the same paths about 11 ps
+# better. While the hold repair runs, every register that a partition
+# output reaches takes ECO_BOUNDARY_HOLD_PS of hold uncertainty at its clock
+# pin in place of the clock's own, so that those paths keep the views'
+# error as margin.
+proc boundary_capture_clock_pins {} {
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
+  set paths [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(ECO_BOUNDARY_HOLD_PS)]
+  set clock_pins [dict create]
+  foreach path $paths {
+    set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {[dict exists $registers $name]} {
+      dict set clock_pins $name [dict get $registers $name]
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+rename repair_timing repair_timing_without_boundary
+proc repair_timing {args} {
+  if {"-hold" ni $args || $::env(ECO_BOUNDARY_HOLD_PS) eq ""} {
+    return [repair_timing_without_boundary {*}$args]
+  }
+  set pins [boundary_capture_clock_pins]
+  puts "eco: [llength $pins] registers capture partition outputs, hold uncertainty $::env(ECO_BOUNDARY_HOLD_PS) ps there during the hold repair"
+  set_clock_uncertainty -hold $::env(ECO_BOUNDARY_HOLD_PS) $pins
+  repair_timing_without_boundary {*}$args
+  unset_clock_uncertainty -hold $pins
 }
 
 rename repair_design repair_design_without_margin
