@@ -294,18 +294,21 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # full route converged in 12 iterations there, so 30 bound the stage's time.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all DETAILED_ROUTE_ITERATIONS=30
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all ECO_GUIDES=new DETAILED_ROUTE_ITERATIONS=30
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
 	  $(TOP_ECO_SETTINGS) ECO_BOUNDARY_HOLD_PS=)
 
-# A second round on the ECO's database takes up only the nets that it
-# changes, so the rest keep the wires that were extracted. Run 122's full
-# reroute after the first round moved setup from the repair's +30.2 ps to
-# -30.0 ps. Its margins are smaller for that reason, and the registers that
+# A second round on the ECO's database repairs what the first round's
+# reroute left. Run 122's full reroute on a new global route moved setup
+# from the repair's +30.2 ps to -30.0 ps, so this round routes every net
+# again on its old guides. Taking up only the changed nets stopped the
+# router on a broken port net (checkConnectivity, then a crash, in the
+# trial on run 122). The margins are smaller, and the registers that
 # capture partition outputs get the hold margin that flat timing asks for.
-TOP_ECO2_SETTINGS := ECO_REROUTE=changed SETUP_MARGIN=10 HOLD_MARGIN=5 ECO_BOUNDARY_HOLD_PS=20
+TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=5 \
+  ECO_BOUNDARY_HOLD_PS=20
 
 $(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/eco.settings constraints/exm.func.sdc \

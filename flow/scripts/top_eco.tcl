@@ -147,14 +147,19 @@ proc detailed_placement {args} {
   }
 }
 
-# Every wire is taken up before the detailed route (ECO_REROUTE=all), and
-# the global route is then built again from the empty design, as the route
-# stages build it. On the incremental route's guides, run 120's reroute
-# still had 18,060 violations after three iterations, where its first
-# detailed route had 3,774.
+# Every wire is taken up before the detailed route (ECO_REROUTE=all). With
+# ECO_GUIDES=new the global route is then built again from the empty
+# design, as the route stages build it: on the incremental route's guides,
+# run 120's reroute of a large repair still had 18,060 violations after
+# three iterations, where its first detailed route had 3,774. A small
+# repair keeps the guides (ECO_GUIDES=keep), so that every net is routed
+# again along its old path.
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
-  if {$::env(ECO_REROUTE) eq "all"} {
+  if {$::env(ECO_GUIDES) ni {new keep}} {
+    error "eco: ECO_GUIDES is '$::env(ECO_GUIDES)', not new or keep"
+  }
+  if {$::env(ECO_REROUTE) eq "all" && $::env(ECO_GUIDES) eq "new"} {
     global_route_once -congestion_report_file [file join $::env(REPORTS) ${::stage}_congestion_full.rpt]
   }
   detailed_route_once {*}$args
