@@ -65,13 +65,15 @@ VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
 POWER_PIN_PIECE := 5.4
 
 $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
-	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE))
+	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS))
 
-# One openroad session per corner.
+# One openroad session per corner. The inputs take the kit's slew limit.
+VIEW_INPUT_SLEW_PS := 320
+
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
 	set -a && . $(BANK)/stage.env && set +a && \
-	  env VIEW_CORNER=$(1) BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
+	  env VIEW_CORNER=$(1) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
 	  BANK_VIEW_SPEF=$(BANK_VIEW_SPEF) BANK_VIEWS=$(TOP_VIEWS) \
 	  /usr/bin/time -f 'bank view $(1): %e s elapsed, %M KB peak' \
 	  $(OPENROAD) $(SCRIPTS)/top_abstract.tcl 2>&1 | tee $(TOP)/logs/0_bank_view_$(1).log
@@ -100,23 +102,6 @@ BANK_VIEW_FILES := $(TOP_VIEWS)/exm_bank.lef $(TOP_VIEWS)/exm_bank_slow.lib \
                    $(TOP_VIEWS)/exm_bank_fast.lib
 
 top-views: $(BANK_VIEW_FILES)
-
-# Hand-off set of the partition: abstract, Liberty at SS, TT and FF,
-# netlist, SPEF, SDC and GDS, beside the views that the top reads.
-HANDOFF_FILES := $(TOP_VIEWS)/exm_bank.v $(TOP_VIEWS)/exm_bank.spef $(TOP_VIEWS)/exm_bank.sdc \
-                 $(TOP_VIEWS)/exm_bank.gds
-
-$(TOP_VIEWS)/exm_bank.v: $(BANK)/6_final.odb
-	cp $(BANK)/6_final.v $@
-$(TOP_VIEWS)/exm_bank.spef: $(BANK)/6_final.odb
-	cp $(BANK)/reports/6_final.spef $@
-$(TOP_VIEWS)/exm_bank.sdc: constraints/exm_bank.func.sdc
-	cp $< $@
-$(TOP_VIEWS)/exm_bank.gds: $(BANK)/6_final.gds
-	cp $< $@
-
-.PHONY: views
-views: $(BANK_VIEW_FILES) $(TOP_VIEWS)/exm_bank_typical.lib $(HANDOFF_FILES)
 
 # ----------------------------------------------------------------------------
 # Synthesis

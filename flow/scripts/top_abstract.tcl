@@ -102,6 +102,27 @@ close $latency
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
+# The timing model carries no slew limit on the inputs, so the top drove
+# 316 partition pins over the kit's 320 ps in run 122 (836 ps at worst)
+# and no check at the top saw it. Every signal and clock input takes the
+# limit VIEW_INPUT_SLEW_PS.
+set model [open $views/${design}_$corner.lib]
+set lines [split [string trimright [read $model] "\n"] "\n"]
+close $model
+set pin ""
+set limited 0
+set model [open $views/${design}_$corner.lib w]
+foreach line $lines {
+  regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind pin
+  puts $model $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {VDD VSS}} {
+    puts $model "${indent}max_transition : $::env(VIEW_INPUT_SLEW_PS);"
+    incr limited
+  }
+}
+close $model
+puts "abstract: $limited inputs limited to $::env(VIEW_INPUT_SLEW_PS) ps of slew"
+
 # The LEF does not depend on the corner and is written with the slow view.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
