@@ -1,8 +1,9 @@
 # ============================================================================
-# sim.mk : own simulations: reset, latency and scan shift
+# sim.mk : own simulations: reset, latency, reset in traffic and scan
 # ============================================================================
 
-.PHONY: sim-reset sim-latency sim-scan sim-bad sim-all
+.PHONY: sim-reset sim-latency sim-scan sim-bad sim-all sim-latency-netlist sim-reset-traffic \
+  sim-reset-traffic-netlist
 
 SIM_BUILD ?= build/sim
 
@@ -32,6 +33,11 @@ sim-latency:
 	$(call rtl_bench_build,exm_latency_tb,rtl,$(SIM_BUILD)/latency)
 	vvp -n $(SIM_BUILD)/latency/exm_latency_tb.vvp 2>&1 | tee $(SIM_BUILD)/latency/exm_latency_tb.log
 	grep -q '^SIM LATENCY PASS' $(SIM_BUILD)/latency/exm_latency_tb.log
+
+sim-reset-traffic:
+	$(call rtl_bench_build,exm_reset_traffic_tb,rtl,$(SIM_BUILD)/reset_traffic)
+	vvp -n $(SIM_BUILD)/reset_traffic/exm_reset_traffic_tb.vvp 2>&1 | tee $(SIM_BUILD)/reset_traffic/exm_reset_traffic_tb.log
+	grep -q '^SIM RESET TRAFFIC PASS' $(SIM_BUILD)/reset_traffic/exm_reset_traffic_tb.log
 
 # ----------------------------------------------------------------------------
 # Scan shift on the netlists under Verilator
@@ -91,6 +97,35 @@ sim-scan: $(SIM_BUILD)/scan/liberty_cells.v $(filter $(SIM_BUILD)/%,$(BANK_NETLI
 	  $(call flop_count,$(TOP_NETLIST)) + 4 * $(call flop_count,$(BANK_NETLIST)),SIM SCAN PASS)
 
 # ----------------------------------------------------------------------------
+# Latency and reset benches on the netlists under Verilator
+# ----------------------------------------------------------------------------
+
+# The partition's netlist fills the four exm_bank instances of the top's.
+# Verilator has two states, so these runs cannot show an unknown.
+VERILATOR_BENCH := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -CFLAGS -O1 -DNETLIST
+
+# Builds and runs one bench on both netlists: $(1) bench, $(2) output
+# folder, $(3) verdict line expected
+define netlist_bench
+	for netlist in $(BANK_NETLIST) $(TOP_NETLIST); do test -s $$netlist || { echo "netlist $$netlist is missing"; exit 1; }; done
+	mkdir -p $(2)
+	sh sim/netlist_cells.sh $(SIM_BUILD)/scan/liberty_cells.v $(BANK_NETLIST) $(TOP_NETLIST) > $(2)/netlist_cells.v
+	$(VERILATOR_BENCH) --top-module $(1) -Mdir $(2)/obj rtl/exm_pkg.sv $(SIM_BUILD)/scan/liberty_cells.v \
+	  $(2)/netlist_cells.v $(SIM_MODELS) $(BANK_NETLIST) $(TOP_NETLIST) sim/$(1).sv > $(2)/build.log 2>&1 \
+	  || { tail -n 40 $(2)/build.log; exit 1; }
+	$(2)/obj/V$(1) > $(2)/$(1).log 2>&1 || true
+	cat $(2)/$(1).log
+	grep -q '^$(3)' $(2)/$(1).log
+endef
+
+sim-latency-netlist: $(SIM_BUILD)/scan/liberty_cells.v $(filter $(SIM_BUILD)/%,$(BANK_NETLIST) $(TOP_NETLIST))
+	$(call netlist_bench,exm_latency_tb,$(SIM_BUILD)/latency_netlist,SIM LATENCY PASS)
+
+sim-reset-traffic-netlist: $(SIM_BUILD)/scan/liberty_cells.v $(filter $(SIM_BUILD)/%,$(BANK_NETLIST) $(TOP_NETLIST))
+	$(call netlist_bench,exm_reset_traffic_tb,$(SIM_BUILD)/reset_traffic_netlist,SIM RESET TRAFFIC PASS)
+
+# ----------------------------------------------------------------------------
 # Each check on a bad input
 # ----------------------------------------------------------------------------
 
@@ -117,10 +152,40 @@ sim-bad: $(SIM_BUILD)/scan/liberty_cells.v $(filter $(SIM_BUILD)/%,$(BANK_NETLIS
 	grep '^SIM LATENCY FAIL' $(SIM_BAD)/latency/exm_latency_tb.log
 	grep '^bank 2: no merged hit' $(SIM_BAD)/latency/exm_latency_tb.log
 
+	mkdir -p $(SIM_BAD)/latency_stage/rtl
+	cp rtl/*.sv $(SIM_BAD)/latency_stage/rtl
+	sed -f tests/cases/sim_bad_latency_stage.sed rtl/exm_result_ram.sv > $(SIM_BAD)/latency_stage/rtl/exm_result_ram.sv
+	test $$(grep -c 'late_' $(SIM_BAD)/latency_stage/rtl/exm_result_ram.sv) -eq 11
+	$(call rtl_bench_build,exm_latency_tb,$(SIM_BAD)/latency_stage/rtl,$(SIM_BAD)/latency_stage)
+	! vvp -n $(SIM_BAD)/latency_stage/exm_latency_tb.vvp > $(SIM_BAD)/latency_stage/exm_latency_tb.log 2>&1
+	grep '^SIM LATENCY FAIL' $(SIM_BAD)/latency_stage/exm_latency_tb.log
+	grep '^bank 2: the ports give issue 2 and merge 10, stages I and M load at 2 and 9' \
+	  $(SIM_BAD)/latency_stage/exm_latency_tb.log
+
+	mkdir -p $(SIM_BAD)/reset_target/rtl
+	cp rtl/*.sv $(SIM_BAD)/reset_target/rtl
+	sed -f tests/cases/sim_bad_reset_target.sed rtl/exm_ring_target.sv > $(SIM_BAD)/reset_target/rtl/exm_ring_target.sv
+	! cmp -s rtl/exm_ring_target.sv $(SIM_BAD)/reset_target/rtl/exm_ring_target.sv
+	$(call rtl_bench_build,exm_reset_traffic_tb,$(SIM_BAD)/reset_target/rtl,$(SIM_BAD)/reset_target)
+	! vvp -n $(SIM_BAD)/reset_target/exm_reset_traffic_tb.vvp > $(SIM_BAD)/reset_target/exm_reset_traffic_tb.log 2>&1
+	grep '^SIM RESET TRAFFIC FAIL' $(SIM_BAD)/reset_target/exm_reset_traffic_tb.log
+	grep 'frame B left as 0050 0003 0007, expected 0060 0003 0007' $(SIM_BAD)/reset_target/exm_reset_traffic_tb.log
+	grep 'frame R2 left as 0010 0003 0007, expected 0010 0003 03e8' $(SIM_BAD)/reset_target/exm_reset_traffic_tb.log
+
+	mkdir -p $(SIM_BAD)/reset_ring/rtl
+	cp rtl/*.sv $(SIM_BAD)/reset_ring/rtl
+	sed -f tests/cases/sim_bad_reset_ring.sed rtl/exm_ring_node.sv > $(SIM_BAD)/reset_ring/rtl/exm_ring_node.sv
+	test $$(grep -c "delay_valid *<= '0;" $(SIM_BAD)/reset_ring/rtl/exm_ring_node.sv) -eq 0
+	$(call rtl_bench_build,exm_reset_traffic_tb,$(SIM_BAD)/reset_ring/rtl,$(SIM_BAD)/reset_ring)
+	! vvp -n $(SIM_BAD)/reset_ring/exm_reset_traffic_tb.vvp > $(SIM_BAD)/reset_ring/exm_reset_traffic_tb.log 2>&1
+	grep '^SIM RESET TRAFFIC FAIL' $(SIM_BAD)/reset_ring/exm_reset_traffic_tb.log
+	grep 'ring_out_valid high in ring cycle [0-9]*, [0-9]* after ring_rst_n went low' \
+	  $(SIM_BAD)/reset_ring/exm_reset_traffic_tb.log
+
 	test -s $(BANK_NETLIST) || { echo "netlist $(BANK_NETLIST) is missing"; exit 1; }
 	tclsh tests/cases/sim_scan_swap.tcl $(BANK_NETLIST) $(SIM_BAD)/scan/exm_bank.v
 	$(call scan_bench,$(SIM_BAD)/scan,$(SIM_BAD)/scan/exm_bank.v,,$(call flop_count,$(BANK_NETLIST)),SIM SCAN FAIL)
 
-	@echo "SIM BAD PASS: the reset, latency and scan checks fail on their bad inputs"
+	@echo "SIM BAD PASS: the reset, latency, reset traffic and scan checks fail on their bad inputs"
 
-sim-all: sim-reset sim-latency sim-scan sim-bad
+sim-all: sim-reset sim-latency sim-reset-traffic sim-scan sim-latency-netlist sim-reset-traffic-netlist sim-bad
