@@ -470,14 +470,37 @@ Case                                                Outcome
 Two lookups of one key                              Both are answered alike, in either order; for a one-shot
                                                     entry exactly one is answered as a hit
 Lookup and insert of one key                        A lookup accepted after ``ins_done`` hits; one accepted
-                                                    before it may hit or miss
+                                                    before it may hit or miss. A one-shot entry is answered
+                                                    as a hit exactly once, so a lookup accepted after
+                                                    ``ins_done`` misses if an earlier one took the entry.
+Lookup of a key whose bucket in one bank is locked  The probe is issued again with the same pattern until
+for the write of another entry (insert, consume or  the write has passed, and each issue counts in REPLAYS
+scanner write)                                      and in PROBES of that pattern. The response is the one
+                                                    that the table gives without the write.
 One-shot hit and its invalidation                   No lookup is answered with the entry after its hit
-Scanner write and an insert on one bucket           The two are ordered by the bucket lock; the insert's
-                                                    entry survives unless it is expired or in error
+One-shot hit while all 8 locks are taken            The probe is issued again and counted in REPLAYS, and
+                                                    the lookup is answered only when it takes a lock, so
+                                                    the entry is still answered as a hit exactly once
+Insert that must store while all 8 locks are taken  The read is issued again, and ``ins_done`` comes
+                                                    later. An insert whose four buckets are full takes no
+                                                    lock and is answered with ``ins_full`` as usual.
+Lookup of an expired entry that the scanner         A hit or a miss. The order is free.
+removes
+Lookup of an entry whose single error the scanner   A hit with the corrected result in either order.
+repairs                                             WAY_CORR counts the reads made before the repair.
+Scanner write and an insert on one bucket or one    The two are ordered by the bucket lock; the insert's
+entry                                               entry survives unless it is expired or in error. An
+                                                    update of an entry that the scanner removes is stored,
+                                                    in place or as a new entry.
+Insert whose four buckets are full while the        Stored in the freed way, or answered with ``ins_full``
+scanner frees a way in one of them                  when its read came first. The order is free.
 Two inserts                                         Impossible, one insert is in flight at a time
 Ring read and counter update in one cycle           The read returns the value before the update
 Seed or mask write during traffic                   No effect until the next clearing sweep
-Pattern enable write during traffic                 Applies to lookups accepted after the write
+Pattern enable write during traffic                 Applies to lookups accepted after the write takes
+                                                    effect. A lookup accepted within 12 ``ring_clk`` cycles
+                                                    of the header entering the node may use the old or the
+                                                    new enables.
 Clear request during traffic                        Readies fall, requests and the insert already accepted
                                                     are completed, then the sweep runs
 Clear request during a sweep                        No second sweep runs, and masks and seeds written after
@@ -485,8 +508,16 @@ Clear request during a sweep                        No second sweep runs, and ma
 Ring write of 1 to CONTROL in the cycle in which    The write is kept and a new sweep follows. The readies
 the sweep ends                                      are 1 for one cycle between the sweeps, and a transfer
                                                     accepted then is completed before the new sweep
-Mask or seed write in the cycle in which the sweep  The value stays staged until the next sweep
-copies the staged values
+Mask or seed write in the cycle in which the sweep  The value stays staged until the next sweep. A write
+copies the staged values                            that takes effect in an earlier cycle of the drain,
+                                                    even the one just before the copy, is copied by this
+                                                    sweep.
+Ring write of ECC_WAY or ECC_RESULT while an        The insert uses the value sampled in its cycle 0. If
+insert is in flight                                 that value armed a flip of the register and the insert
+                                                    is stored, the register's flip bits read 0 from the
+                                                    cycle after ``ins_done``, flips written since included.
+                                                    Otherwise the written value is kept for the next
+                                                    insert.
 Ring write of ECC_WAY or ECC_RESULT in the cycle    The written value is kept
 in which an insert clears its flips
 =================================================== ========================================================
@@ -569,6 +600,10 @@ zero flags and a zero ``res_rdata`` with ``res_bucket`` still equal to
 ``cmd_bucket``. Operation codes 5 to 7 act as none. For operations other than
 probe and scan read, ``res_*`` is 0. Operations take effect in the order in
 which they arrive.
+
+Operations on ``cmd_*`` while ``rst_n`` is low are ignored. A write or clear in
+the three cycles before ``rst_n`` falls may or may not be stored, so the ways
+that it addresses must be written again after the reset.
 
 The ``res_*`` registers keep their last value while the partition clock is
 stopped. The clock must therefore run for the five edges after the cycle in
