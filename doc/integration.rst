@@ -88,27 +88,255 @@ them, all of full size (1,904 on VDD, as before).
 Hand-off views
 ==============
 
-The hand-off views of the partition are built by ``make views`` from its
-final database, into ``build/flow/exm/bank_views``, and are the ones that the
-top is built from and judged with. They are listed in the following table.
+The hand-off views of both levels are written by ``make views`` from each
+level's final database and its sign-off extraction, into
+``build/views/exm_bank`` and ``build/views/exm``. The make variables
+``VIEW_RUN_BANK`` and ``VIEW_RUN_TOP`` name the run of each level (both
+take ``VIEW_RUN``, which is ``unrecorded`` unless given), and
+``VIEW_COMMIT`` names the commit (the checkout's short hash unless given).
+The sign-off extraction is read from ``SIGNOFF_OUT_BANK`` and
+``SIGNOFF_OUT_TOP`` (``build/signoff/exm_bank`` and ``build/signoff/exm``).
+The views of this hand-off were written from run 013's partition and run
+122's top, with ``SIGNOFF_OUT_TOP`` set to the output folder of run 122's
+whole sign-off run. The files of each level are listed in the following
+table.
 
-=========================== ==================================================
-File                        Contents
-=========================== ==================================================
-``exm_bank.lef``            abstract, signal pins on M4, supply straps on M6 in
-                            pieces of 5.4 um, occupied layers bloated
-``exm_bank_slow.lib``       timing model at SS, from the extracted SPEF
-``exm_bank_typical.lib``    timing model at TT
-``exm_bank_fast.lib``       timing model at FF
-``exm_bank_CORNER.latency`` mean register clock latency at that corner
-``exm_bank.v``              final netlist
-``exm_bank.spef``           extracted parasitics
-``exm_bank.sdc``            the partition's constraints in mode ``func``
-``exm_bank.gds``            layout, way macros as empty cells
-=========================== ==================================================
+=============================== =============================== ==========================================
+Partition ``exm_bank``          Top ``exm``                     Contents
+=============================== =============================== ==========================================
+``exm_bank.gds``                ``exm.gds``                     layout, the level's final GDS
+``exm_bank.lef``                ``exm.lef``                     abstract, pins on their layers and
+                                                                obstructions by layer
+``exm_bank_SS.lib``,            ``exm_SS.lib``, ``exm_TT.lib``, timing model at SS, TT and FF in mode
+``exm_bank_TT.lib``,            ``exm_FF.lib``                  ``func``
+``exm_bank_FF.lib``
+``exm_bank_SS.latency`` (and    ``exm_SS.latency`` (and TT,     mean clock latency of the level's own
+TT, FF)                         FF)                             registers, in ps
+``exm_bank.v``                  ``exm.v``                       final netlist, with taps and fillers
+``exm_bank_SS.spef`` (and TT,   ``exm_SS.spef`` (and TT, FF)    parasitics of the sign-off extraction
+FF)
+``exm_bank.func.sdc``,          ``exm.func.sdc``,               constraints of each mode, every value
+``exm_bank.shift.sdc``          ``exm.shift.sdc``               resolved
+``MANIFEST``                    ``MANIFEST``                    run, commit, and the sha256 of every view
+                                                                and of every source
+=============================== =============================== ==========================================
 
-Each Liberty view is written in an OpenROAD session with one corner loaded
-and with no driving cell on the clock port, because with several corners
-loaded the fast view takes the slow clock-to-output, and a driving cell
-adds its delay to every arc. The top's tree uses the latency files to lead
-each partition's clock pin by the partition's own latency.
+Every text view begins with three comment lines that give its name and
+contents, ``run NNN, commit HASH`` and its source. A GDS stream has no room
+for a comment, so the MANIFEST alone names the run of the GDS.
+
+The GDS is the level's ``6_final.gds``. It holds the standard cells, the tap
+cells and the filler cells that the finish stage placed (``FILLER`` and
+``FILLERxp5`` in the L, R and SL flavours), and no metal fill. The finish
+stage places filler cells only, the flow's ASAP7 platform gives no fill rules
+to its density fill stage, and the ASAP7 kit installed with the tools has no
+fill deck or density rules either. The way and result macros are streamed as empty cells, and
+the top's GDS holds the partition's layout under each of the four copies.
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` in
+the SS session. The partition's signal pins are on M4 and its M6 supply
+straps are given in pieces of 5.4 um, as in the abstract that the top is
+built from (section Power). The top's signal pins are on M5, and its supply pins
+carry the whole grid, which makes its abstract about 3.6 MB.
+
+Each Liberty view is written in an OpenROAD session of its own with one
+corner loaded, the level's SDC of mode ``func`` without a driving cell on the
+clock ports, no source latency and the sign-off SPEF of that corner, so that
+every arc starts at the level's clock pin. The top's sessions read the
+partition's hand-off Liberty of the same corner as the timing of the four
+copies, and the single view of the result macros. The partition's Liberty
+views and abstract are the same, below their header, as those under
+``build/flow/exm/bank_views`` that the top was built and signed off with,
+which ``make top-views`` writes for the top's flow. What the timing views
+leave out is stated in the section on partition abstracts and budgets.
+
+Sign-off extracts each level once and writes that extraction for SS, TT and
+FF, so the three SPEF files of a level are the same below their header and
+the corners differ only in their Liberty.
+
+Each mode's SDC is read on the final database with the SS extraction and the
+clock tree taken as built, and written out again by ``write_sdc``. The port
+delays then count from one named register clock pin (the register nearest
+the mean clock arrival), and the file reads no other file. The written SDC
+is then read in a fresh OpenSTA session with the hand-off netlist, the
+level's SS parasitics and the Liberty of SS and FF alone. It must raise no
+warning, and its worst setup and hold slacks must be those of the source SDC
+on the database within 0.05 ps. The written SDC keeps every exception but
+not the comments that give their reasons, which stand in the source
+constraints. The read-back of the views of run 013 and run 122 gave the
+slacks in the following table, with no warning in any of the four.
+
+=============== ======= ============== ============= ===============================================
+Level           Mode    Setup (ps)     Hold (ps)     Reference pin of the port delays
+=============== ======= ============== ============= ===============================================
+``exm_bank``    func    +9.08          +1.75         ``g_way[3].u_way.word_b4[45]$_DFFE_PP_/CLK``
+``exm_bank``    shift   +5,637.58      +10.74        ``wdata_b1[50]$_DFF_P_/CLK``
+``exm``         func    -30.01         +2.89         ``u_core.u_context.context_key[0][50]$_DFFE_PP_/CLK``
+``exm``         shift   +5,524.04      +11.53        ``u_regs.seed_select[8]$_SDFF_PN0_/CLK``
+=============== ======= ============== ============= ===============================================
+
+``make views`` ends with ``make views-check``, which fails on a view that is
+missing or empty, on a text view without its run and commit in its first
+three lines, on a GDS without a stream header, and on a file whose sha256
+differs from the MANIFEST. ``make views-bad`` damages a copy of the
+partition's views under ``build/views-bad`` in five ways and requires the
+check to name each. ``make views`` starts no flow stage. It reads the
+databases and the sign-off output where they were left and fails when one
+is missing, so on a clean checkout it follows ``make top-gds`` and both
+sign-off runs.
+
+Partition abstracts and budgets
+===============================
+
+The top is built and signed off with each copy of the partition as its
+abstract and its timing views, and the partition is signed off against its
+port budgets. Both levels therefore meet only as far as the budgets and the
+views agree with the flat design, which ``make abstract-error`` measures.
+
+Port budgets
+------------
+
+The partition's port budgets are input and output delays counted outside
+its pins from the mean clock arrival of its registers. They are listed in
+the following table for both modes.
+
+======================== ========== ============ ============ ============
+Ports                    Direction  ``func`` max ``func`` min ``shift``
+======================== ========== ============ ============ ============
+``cmd_*``, ``rst_n``     in         540 ps       0            4,000 ps
+``cfg_seed``             in         600 ps       0            4,000 ps
+``scan_in``              in         600 ps       0            4,000 ps
+``res_*``                out        480 ps       0            4,000 ps
+``scan_out``             out        530 ps       0            4,000 ps
+======================== ========== ============ ============ ============
+
+Every crossing in mode ``func`` runs from a register of the top to a port
+register of the partition or back, so the 913 ps that the period leaves
+after the setup uncertainty is shared between the levels. Each side takes
+its own estimated path at SS, and the spare is halved, so that the budget
+outside the pins is the spine path plus half the spare, rounded to 10 ps.
+The path estimates are those of the specification's section on the
+floorplan and clocking, and the shares are listed in the following table.
+
+====================== ============= ============= ========== ============
+Ports                  Spine path    Bank path     Spare      Budget
+====================== ============= ============= ========== ============
+``cmd_*``, ``rst_n``   260 ps        90 ps         563 ps     540 ps
+``cfg_seed``           385 ps        90 ps         438 ps     600 ps
+``res_*``              165 ps        120 ps        628 ps     480 ps
+====================== ============= ============= ========== ============
+
+The scan ports run about 190 um from the spine's south edge, where the top
+gives them 300 ps outside its own ports, so their spine path is 530 ps. The
+scan budgets cover that path and leave the partition 313 ps inside
+``scan_in`` and 383 ps inside ``scan_out``, against its own scan path of up
+to 200 ps. In mode ``shift`` the clock period is 10 ns, and every port gets
+4,000 ps (40% of the period) outside. The minimum delays are 0 in both
+modes, so a hold check at a port covers the clock skew between the levels
+and the hold uncertainty of 8 ps.
+
+Clock latency of the views
+--------------------------
+
+The top's tree leads each partition's clock pin by the mean latency of the
+partition's registers, which the views state at each corner. The latencies
+of run 013's views are listed in the following table, with the earliest
+and latest register clock arrival that the Liberty views carry as their
+clock tree path (rising edge).
+
+======== ================ =================== ===================
+Corner   Mean latency     Earliest arrival    Latest arrival
+======== ================ =================== ===================
+SS       242.6 ps         201.4 ps            250.2 ps
+TT       182.3 ps         150.2 ps            189.5 ps
+FF       147.6 ps         120.8 ps            157.8 ps
+======== ================ =================== ===================
+
+Error of the abstract
+---------------------
+
+``make abstract-error`` times run 122's top in mode ``func`` twice on run
+122's sign-off extraction: once with each copy of run 013's partition as its
+Liberty view (``exm_bank_slow.lib`` at SS, ``exm_bank_fast.lib`` at FF), and
+once flat with both netlists and both extractions. Each side ranks its own
+worst 10 paths into the partitions and out of them, setup at SS and hold at
+FF, and each path that either side ranked is then timed on both. A path is
+named by its partition pin and its register or port at the top. The check
+fails on every path whose slacks differ by more than 10 ps
+(``ABSTRACT_BOUND_PS``), and ``make abstract-error-bad`` shows it failing
+with a bound of 0 ps and without the partition's Liberty. The table of
+every path is written to ``build/checks/abstract/abstract_error.txt``, and
+its groups are summarized in the following table, where the error is the
+slack with the views less the flat slack.
+
+============ ======= ======== ============================================ ========== ========== ==========
+Check        Side    Paths    Worst path, flat                             Views      Flat       Error
+============ ======= ======== ============================================ ========== ========== ==========
+setup, SS    into    12       ``cmd_key[2]`` to ``u_bank3/cmd_key[2]``     +131.9 ps  +39.5 ps   +92.4 ps
+setup, SS    out of  10       ``u_bank2/res_rdata[110]`` to                +39.9 ps   +43.1 ps   -3.2 ps
+                              ``u_core.c_expired[2]``
+hold, FF     into    15       ``cfg_seed[120]`` to                         +68.9 ps   +56.8 ps   +12.1 ps
+                              ``u_bank1/cfg_seed[56]``
+hold, FF     out of  12       ``u_bank3/res_rdata[13]`` to                 +1.3 ps    -10.5 ps   +11.8 ps
+                              ``u_core.c_rdata[397]``
+============ ======= ======== ============================================ ========== ========== ==========
+
+The errors range from +62.3 to +134.7 ps on the 12 setup paths into the
+partitions, from -4.5 to +1.8 ps on the 10 setup paths out of them, from
+-0.4 to +17.6 ps on the 15 hold paths into them and from +10.6 to +12.8 ps on
+the 12 hold paths out of them. Of the 49 paths, 35 exceed the bound, and
+every one of them reads better with the views than flat: the top's own
+sign-off, which times the views, does not see them. The flat hold miss
+out of ``u_bank3`` (-10.5 ps on ``res_rdata[13]``) reads +1.3 ps with the
+views.
+
+On ``u_bank3/res_rdata[13]`` the two timings differ only in the launch
+inside the partition. The capture clock (356.1 ps at the register), the
+clock reconvergence pessimism (-5.8 ps, from the same common point), the
+uncertainty, the hold time (6.3 ps) and the slews at the capturing register
+are the same on both sides, and the clock reaches the partition's clock
+pin at 126.8 ps with the views and its first buffer at 127.9 ps flat. The
+launch from there to the top's hold buffer at the port takes 221.2 ps with
+the views against 208.1 ps flat, as the following table shows.
+
+====================================== ============= ============= ==========
+Figure at FF, mode ``func``            Views         Flat          Change
+====================================== ============= ============= ==========
+Clock at the partition's clock pin     126.8 ps      127.9 ps      -1.1 ps
+Launch from clock pin to the port      221.2 ps      208.1 ps      +13.1 ps
+Data arrival at the capturing register 365.8 ps      354.0 ps      +11.8 ps
+Data required                          364.5 ps      364.5 ps      0.0 ps
+Slack                                  +1.3 ps       -10.5 ps      +11.8 ps
+====================================== ============= ============= ==========
+
+The cause is the view's single delay table for each clock-to-output arc,
+which serves the early path and the late path alike. At FF the table gives
+about 232 ps at the top's load of 3.7 fF, and with the top's early derate of
+0.95 the arc reads 220.2 ps. Timed alone at FF with the views' settings and
+a load of 5 fF, the partition reaches the port in about 209 ps on its early
+path and 239 ps on its late path, against 233.7 ps in the table at that
+load. The arc therefore stands near the late path, and the 30 ps between the
+partition's own early and late paths, which its 5% derates give, is lost to
+a hold check at the top. Both sides apply the early derate of 0.95 and the
+same clock reconvergence pessimism, the slews differ by less than 1 ps, and
+the clock at the partition's pin by 1.1 ps, so the launch arc carries the
+error.
+
+The hold paths into the partitions lose in the same direction. On
+``u_bank1/cfg_seed[56]`` the view asks for the data 81.7 ps after the clock
+at the partition's pin (166.4 ps). Flat, the capturing register is clocked
+at 322.6 ps on the late path, the data needs 67.7 ps from the pin and the
+hold time is 5.1 ps, which asks for the data at the pin 93.6 ps after the
+view's clock pin time. The view's constraint is 11.9 ps short, and its
+parts inside the partition were not broken down further.
+
+The setup errors into the partitions come from the slew at their pins. The
+views give each input a setup constraint of one value, measured with the
+budgets' BUFx4 driver, while the top drives 316 partition pins at SS with a
+slew over the kit's 320 ps limit, up to 836.3 ps on ``u_bank3/cmd_wdata[61]``.
+On ``u_bank3/cmd_key[2]`` the top's BUFx5 drives 58.4 fF and reaches the pin
+with a slew of 504.5 ps. The partition's first buffer then takes 118.7 ps
+flat, while the view's constraint counts it at the slew of the BUFx4
+driver. The views set no slew limit on the partition's inputs, so the
+top's sign-off, which checks the slew at the kit's cells and the Liberty's
+limits, does not report these pins.

@@ -101,7 +101,15 @@ $(TOP_VIEWS)/exm_bank_slow.latency: $(TOP_VIEWS)/exm_bank_slow.lib
 BANK_VIEW_FILES := $(TOP_VIEWS)/exm_bank.lef $(TOP_VIEWS)/exm_bank_slow.lib \
                    $(TOP_VIEWS)/exm_bank_fast.lib
 
-top-views: $(BANK_VIEW_FILES)
+# Sign-off of the top reads the partition's GDS and its typical view from
+# the same folder.
+$(TOP_VIEWS)/exm_bank.gds: $(BANK)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+TOP_SIGNOFF_VIEWS := $(BANK_VIEW_FILES) $(TOP_VIEWS)/exm_bank_typical.lib $(TOP_VIEWS)/exm_bank.gds
+
+top-views: $(TOP_SIGNOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -335,7 +343,7 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_4_eco.odb
 top-finish: $(TOP)/6_final.odb
-top-gds: $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds $(TOP_SIGNOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout picture
