@@ -32,7 +32,7 @@ OPENROAD := openroad -no_splash -threads $(NUM_CORES) -exit
 .PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad check-flow-bad ir-estimate \
         early-bank ci-flow image model clean-flow FORCE
 
-all: gds views top-gds
+all: gds top-views top-gds
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -315,8 +315,8 @@ ci-flow: place check-floorplan check-floorplan-bad check-flow-bad early-bank ci-
 # input, with the placed partition's netlist for the scan case.
 .PHONY: ci-sim
 ci-sim: place
-	$(MAKE) --no-print-directory sim-reset sim-latency sim-bad \
-	  BANK_NETLIST=build/sim/placed/exm_bank.v
+	$(MAKE) --no-print-directory sim-reset sim-latency sim-reset-traffic sim-wrap sim-race \
+	  sim-bad sim-directed-bad signoff-bad BANK_NETLIST=build/sim/placed/exm_bank.v
 
 # Function checks of both levels run beside the flow, four cores each, and
 # their logs are printed at the end.
@@ -381,6 +381,6 @@ check-flow-bad: $(BANK)/3_place.odb
 include flow/exm/rules.mk
 include scripts/sim.mk
 include scripts/checks.mk
--include scripts/views.mk
--include scripts/sim_directed.mk
--include scripts/signoff.mk
+include scripts/views.mk
+include scripts/sim_directed.mk
+include scripts/signoff.mk
