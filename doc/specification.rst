@@ -714,12 +714,15 @@ partition is taken from its workload run, between the figures
 Reset, latency and scan simulations
 -----------------------------------
 
-Three simulations of the project's own stand beside the testbench. The reset
-simulation checks that no control output is unknown after reset, the latency
+Four simulations of the project's own stand beside the testbench. The reset
+simulation checks that no control output is unknown after reset, the reset
+traffic simulation applies each reset alone in mid-traffic, the latency
 simulation measures an exact hit in each bank, and the scan simulation
 shifts through every chain of both levels' netlists. They run with
-``make sim-reset``, ``make sim-latency`` and ``make sim-scan``, and
-``make sim-bad`` passes only when each of them fails on a bad input. The RTL
+``make sim-reset``, ``make sim-reset-traffic``, ``make sim-latency`` and
+``make sim-scan`` (the netlist runs with ``sim-latency-netlist`` and
+``sim-reset-traffic-netlist``), and ``make sim-bad`` passes only when each
+of them fails on a bad input. The RTL
 runs use Icarus Verilog 13.0, which skips the RTL's concurrent assertions,
 and the netlist runs use Verilator 5.046. The way and result macros are
 simulated with plain-write models written for these runs. Like the kit's
@@ -768,37 +771,70 @@ Response fields and ``scan_out``   5        317              0, not judged
 
 Both readies were first sampled high at edge 271 after ``rst_n`` rose.
 
-The latency simulation measures issue to merged hit at two points of the
-pipeline table, read by hierarchical reference. The issue point is stage I
-at edge 2, where ``u_core.u_issue`` holds ``i_lookup`` with ``cmd_key``
-equal to the probe's key, ``i_pattern`` 0 and ``cmd_op`` a probe, and
-``i_context`` names the lookup context. The merged-hit point is stage M at
-edge 9, where ``u_core.u_merge`` loads ``m_answer`` and ``m_hit`` with
-``m_context`` equal to that context. The bank that answered is read at stage
-C from ``u_core.u_merge.c_hit`` while ``c_lookup`` is 1 and ``c_context``
-names the lookup. Request to response counts the edges from the one that
-accepts the request to the one that loads ``lkp_rsp_valid`` with the
-request's tag.
+The latency simulation reads only points that both levels keep, so one
+bench runs on the RTL (``make sim-latency``, Icarus) and on the final
+netlists of runs 013 and 122 (``make sim-latency-netlist``, Verilator), with
+the partition's netlist in each of the four places. Issue is the probe on
+``cmd_op``, ``cmd_key`` and ``cmd_pattern`` at the ports of ``u_bank0`` to
+``u_bank3``, and the bank's answer is ``res_hit`` at the same ports five
+edges later. Synthesis renames the M register, so the merged hit is taken as
+the read of the result macro that the merge decision starts at the M edge.
+Bits 9:8 of its address name the bank. On the RTL the bench also reads the
+registers of stages I and M and requires that they load at the edges seen at
+the ports. Request to response counts the edges from the one that accepts
+the request to the one that loads ``lkp_rsp_valid`` with the request's tag.
 
-To place an exact entry in every bank, the bench inserts pseudo-random keys
-until each bank has taken one, and reads the bank of each insert from its
-write at stage I. A new key goes to the least-loaded bank, the lowest on
-ties, so the later banks fill only as the earlier buckets take entries. The
-first entry of each bank is then looked up alone, with the pipeline idle.
-The results on the RTL of commit b271ab4 are listed in the following table.
+To place an exact entry in every bank, the bench inserts keys from its own
+generator until each bank has taken one, so both runs insert the same keys.
+A new key goes to the least-loaded bank, the lowest on ties, so the later
+banks fill only as the earlier buckets take entries. The first entry of
+each bank is then looked up alone, with the pipeline idle. The results of
+both runs are listed in the following table, in edges from the edge that
+accepts the request.
 
-====== ============== ============== ===================== =================
-Bank   Entry          Issue to hit   Request to response   Response
-====== ============== ============== ===================== =================
-0      insert 1       7              11                    hit, pattern 0
-1      insert 14      7              11                    hit, pattern 0
-2      insert 145     7              11                    hit, pattern 0
-3      insert 279     7              11                    hit, pattern 0
-====== ============== ============== ===================== =================
+====== ========== ===== ======== ===== ============== ===================
+Bank   Entry      Issue Bank hit Merge Issue to merge Request to response
+====== ========== ===== ======== ===== ============== ===================
+0      insert 1   2     7        9     7              11
+1      insert 33  2     7        9     7              11
+2      insert 99  2     7        9     7              11
+3      insert 329 2     7        9     7              11
+====== ========== ===== ======== ===== ============== ===================
 
 Every bank answers in 7 cycles from issue to merged hit, against the bound
-of 8, and in 11 cycles from request to response, against the bound of 14.
-Each response carried the result that was inserted.
+of 8, and in 11 cycles from request to response, against the bound of 14,
+on the RTL and on the netlists alike. Each response carried the result that
+was inserted.
+
+The reset traffic simulation (``make sim-reset-traffic`` on the RTL in four
+states, ``make sim-reset-traffic-netlist`` on both final netlists in two
+states) offers a lookup and an insert in every cycle and applies each reset
+alone with lookups and an insert in flight. A lookup and an insert are held
+on the ports from the first cycle after each core reset, and a ring frame
+enters in the first ring cycle after each reset where the frame spacing
+allows it. The runs and their outcomes, the same on the RTL and on the
+netlists, are listed in the following table.
+
+============ ======================================= ===========================================
+Reset        Condition                               Outcome
+============ ======================================= ===========================================
+Core, 1      15 lookups and an insert in flight,     no response or ``ins_done`` from the third
+             279 cycles low, ring read and a frame   edge, readies high at edge 270, held lookup
+             for the next node during the reset,     misses, insert done in cycle 21 and found,
+             STATUS read in the first ring cycle     status 2 and 0, hop count lowered, STATUS
+             after it                                0x0001, AGE_UNIT 0x03E8, CONTROL 0
+Core, 2      ring write whose request is up when     status 2, AGE_UNIT stays 0x03E8
+             the reset ends
+Ring, 1      6 cycles low in a stream of words,      ``ring_out_valid`` 0 from the third cycle,
+             header in the first cycle after         header taken, AGE_UNIT 0x0005, lookups
+                                                     answered during the reset
+Ring, 2      write passed to the ``clk`` domain      performed (either outcome is allowed),
+                                                     other registers unchanged
+============ ======================================= ===========================================
+
+In all, 1,190 lookups were answered and 83 inserts done on the RTL, and
+1,188 lookups on the netlists, whose process order at falling edges shifts
+the traffic by a few cycles.
 
 The scan simulation shifts 4,096 cycles of a pseudo-random pattern into
 every chain with ``scan_en`` at 1, which opens every clock gate, and with
@@ -812,9 +848,9 @@ flavours through Yosys, and the ICG cells by a latch model written for this
 run. The top is simulated as its own netlist with the partition's netlist in
 each of the four places.
 
-The final netlists do not exist yet, so the run reads netlists written from
-the placed databases of both levels, built after commit b271ab4. Its results
-are listed in the following table.
+The first run read netlists written from the placed databases of both
+levels, built after commit b271ab4. Its results are listed in the following
+table.
 
 ================== ================= ============== ============ ============
 Level              Chains            Length         Polarity     Result
@@ -832,7 +868,9 @@ The 21 chains of the top hold 14,748 flops, which is the top's own 6,656
 and 2,023 in each partition. A second run, with the partition's netlist
 written from its routed database and the top still placed, gave the same
 table, so the partition's clock tree, repair buffers and routing leave its
-chains intact.
+chains intact. On the final netlists of runs 013 and 122 the 21 chains of
+the top hold 14,791 flops, after the reordering of the chains by clock
+leaf, and every chain passes.
 
 The bad inputs of ``make sim-bad`` are listed in the following table. Each
 is made from a copy in the build folder, and each check must fail for the
@@ -847,6 +885,12 @@ Latency   RTL whose top delays the hit flags of    FAIL, bank 2 has no merged hi
           bank 2 by one cycle                      lookup is answered as a miss
 Scan      partition netlist with the SI inputs of  FAIL, chains 1 and 3 follow each other's
           the 100th and 1,100th flop exchanged     inputs after 542 and 470 cycles
+Latency   RTL whose result memory is read one      FAIL, the ports give issue 2 and merge 10,
+          cycle after stage M                      stages I and M load at 2 and 9
+Reset     RTL whose ring target takes a request    FAIL, frame B left as 0050 0003 0007
+traffic   already up after reset
+Reset     RTL whose ring delay line survives the   FAIL, ``ring_out_valid`` high 9 ring
+traffic   ring reset                               cycles after ``ring_rst_n`` falls
 ========= ======================================== ==========================================
 
 On two threads, ``make sim-reset`` took 8 s, ``make sim-latency`` 11 s,
@@ -856,16 +900,22 @@ for the top), and the shifts take under a second.
 
 The following is not covered or is known to be weak.
 
-- The scan figures come from netlists before finishing, with the top only
-  placed. The top's clock tree and buffers, and every change after these
-  stages, are not seen until the run is repeated on the final netlists.
 - Verilator has two states and no delays, so the scan run checks the order
   and length of the chains but not unknowns or shift timing.
 - The reset simulation runs on the RTL only. A four-state run of the
   netlists after reset is not among these targets.
 - The reset simulation keeps every input idle and applies both resets
-  together. Reset in mid-traffic and each reset alone are left to the
-  testbench.
+  together. The reset traffic simulation applies each alone, at one phase
+  of its clock, so only the two-edge release of the core reset's
+  synchronizer is exercised (readies at edge 270, never 271), and only the
+  performed outcome of a ring write in flight occurred. The partition's
+  reset alone is left to the partition testbench, since no register or port
+  of ``exm`` resets one bank on its own.
+- The netlist runs are zero-delay and two-state, so they show no unknown
+  and no timing, and outputs before the first reset acts (the first 7
+  edges) are not judged. The bad inputs are copies of the RTL, so the
+  netlist-only code of the benches (escaped hierarchical names) has not
+  been seen to fail on a bad netlist.
 - In RTL simulation an unknown case expression takes the default branch. A
   copy without the reset of the clearing sweep's state register gave no
   unknown output, because the state became IDLE at once, and was caught only
@@ -878,6 +928,78 @@ The following is not covered or is known to be weak.
   have no effect that this simulation can show.
 - The latency is measured for one uncontended exact lookup per bank. Replays,
   other patterns and a loaded pipeline are not measured here.
+
+Directed simulations
+--------------------
+
+Two directed simulations stand beside the testbench for cases that its run
+time or its ring timing cannot reach. They run on the RTL under Icarus
+Verilog 13.0 with the memory models of the reset simulation, with ``make
+sim-wrap`` and ``make sim-race``, and ``make sim-directed-bad`` passes only
+when each fails on a planted fault.
+
+The wrap simulation loads every counter near 2\ :sup:`32` by a deposit into
+its register in the counter unit, made by hierarchical reference in a cycle
+in which the event register holds no event. The deposit is not a port
+action. Every later event is driven at the ports, and every value is read
+through the ring. All four seeds are set equal, so that a key has one
+bucket in every bank. On the RTL every counter read back its preload and
+then the preload plus its events modulo 2\ :sup:`32`. The steps are listed
+in the following table.
+
+====================== ================ ==================================================
+Counters               Preload          Events
+====================== ================ ==================================================
+PROBES0 to PROBES4     2\ :sup:`32` - 2  three lookups of absent keys, every pattern enabled
+HITS0 to HITS4         2\ :sup:`32` - 1  two lookups of an entry of each pattern
+INSERTS, INS_FULL      2\ :sup:`32` - 2  three inserts of pattern 5
+REPLAYS, CONSUMED      2\ :sup:`32` - 1  two back-to-back pairs of lookups of a one-shot
+                                        entry, replays counted from PROBES0
+EXPIRED                2\ :sup:`32` - 2  three entries of lifetime 1, two age units,
+                                        SCAN_IVL 1
+WAY_CORR               2\ :sup:`32` - 2  one probe of a bucket set with a single error in
+                                        three ways, then a hit on one of them
+WAY_UNCORR             2\ :sup:`32` - 1  two lookups of an entry with a double error
+RES_CORR, RES_UNCORR   2\ :sup:`32` - 1  two lookups each of entries with a single and a
+                                        double result error
+====================== ================ ==================================================
+
+The race simulation places a mask or seed write one edge before, at and
+after the edge at which the sweep copies the staged values. The ring clock
+is held low so that the node samples a header 0.3 ns after a chosen ``clk``
+edge, as in the testbench. The copy is read from ``clear_apply`` and the
+write from the register block's write strobe, only to confirm the
+placement. Sixteen one-shot entries of one bucket set are looked up back to
+back before the clear request reaches CONTROL. Every consume lock replays
+every other probe of the set, so the entries are consumed one at a time, and
+the copy follows the clear header by 172 edges. That leaves 27 ``ring_clk``
+cycles between the two headers. The mask is judged by a lookup that hits
+pattern 1 only under the new mask, and the seed by 25 inserts of keys that
+share one bucket set under the old seed, the last of which is refused only
+under the old seed. The outcomes on the RTL are listed in the following
+table.
+
+============ ======= ======================================
+Write        Offset  Outcome
+============ ======= ======================================
+mask, seed   -1      copied in this sweep
+mask, seed   0       staged, active after the next sweep
+mask, seed   +1      staged, active after the next sweep
+============ ======= ======================================
+
+The bad inputs are listed in the following table.
+
+====== ============================================ =============================================
+Check  Bad input                                    Outcome
+====== ============================================ =============================================
+Wrap   RTL whose counters saturate at all ones      FAIL, PROBES0 reads ffffffff after 3 events
+                                                    from fffffffe
+Race   RTL that copies the staged masks and seeds   FAIL, the new mask and the new seed are
+       one edge after ``clear_apply``               active after a write at offset 0
+====== ============================================ =============================================
+
+``make sim-wrap`` and ``make sim-race`` took 14 s together and ``make
+sim-directed-bad`` 19 s, on one thread.
 
 Coverage and mutants
 --------------------
@@ -933,23 +1055,28 @@ read of a double error, and way flags raised in a write's answer cycle.
 Not tested
 ----------
 
-The following are not tested by either bench.
+The following are not tested by either bench or by the directed
+simulations.
 
-- Counter wrap at 2\ :sup:`32`, which needs more than four billion events,
-  far beyond the time that all runs share. The carry from the low to the high
-  word is tested at 65,536.
+- Counter wrap from the ports. The wrap simulation starts each counter from
+  a hierarchical preload, since 2\ :sup:`32` events are far beyond the time
+  that all runs share. The carry from the low to the high word is tested at
+  65,536 by the testbench.
 - Mode ``shift``. In the RTL, ``scan_en`` only opens the clock gates, which
   the ports cannot show, and the chains exist only in the netlist, which is
   left to the scan shift simulation.
-- A mask or seed write in the cycle in which a sweep copies the staged
-  values. Its frame must follow the clear request's by at least 16
-  ``ring_clk`` cycles (85 ``clk`` cycles), while the copy follows the request
-  by the drain and two cycles, and the bench builds no drain that long (an
-  uncontended lookup through all five patterns takes 47 cycles).
-- AGE_UNIT changed in mid-unit, for which the interface reference gives no
-  outcome.
+- AGE_UNIT changed in mid-unit and SCAN_IVL changed while an interval runs.
+  Neither this specification nor the interface reference says whether the
+  new value applies to the unit or interval in progress, so a test would
+  only fix the RTL's present choice.
 - The partition's ``res_*`` holding their value while its clock is stopped.
-  The top reads them only in the answer cycle.
+  In RTL a register without a clock edge cannot change, so the check has
+  meaning only on a netlist, and the top reads ``res_*`` only in the answer
+  cycle.
+- A one-shot hit or an insert while all 8 locks are taken. The oneshot run's
+  bursts are not shown to fill the lock table.
+- An insert into four full buckets while the scanner frees a way, and a
+  lookup of a word that the scanner repairs.
 
 The idle run uses SCAN_IVL 1024 and an age tick every 2,000 cycles, so its
 activity errs high.
