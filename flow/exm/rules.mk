@@ -225,6 +225,8 @@ TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_A
   CLOCK_GATE_SIZES=8:ICGx2_ASAP7_75t_L,16:ICGx3_ASAP7_75t_L,24:ICGx4_ASAP7_75t_L \
   CLOCK_GATE_LADDER=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L \
   CLOCK_GATE_SLEW_PS=50 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 \
+  EARLY_CLOCK_REGISTERS=u_core_reset_sync.* EARLY_CLOCK_LEAD_PS=140 EARLY_CLOCK_BUFFER_PS=20 \
+  EARLY_CLOCK_RADIUS_UM=40 \
   CLOCK_REPEATER_SPACING=80 MACRO_CLOCK_OFFSET=-10 SETUP_MARGIN=10 HOLD_MARGIN=15 \
   BANK_VIEWS=$(TOP_VIEWS)
 
@@ -294,13 +296,16 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	  $(TOP_ECO_SETTINGS) ECO_BOUNDARY_HOLD_PS=)
 
 # A second round on the ECO's database repairs what the first round's
-# reroute left. Run 122's full reroute on a new global route moved setup
-# from the repair's +30.2 ps to -30.0 ps, so this round routes every net
-# again on its old guides. Taking up only the changed nets stopped the
-# router on a broken port net (checkConnectivity, then a crash, in the
-# trial on run 122). The margins are smaller, and the registers that
-# capture partition outputs get the hold margin that flat timing asks for.
-TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=5 \
+# reroute left: run 122's full reroute on a new global route moved setup
+# from the repair's +30.2 ps to -30.0 ps. In the trial on run 122 (run
+# 125), taking up only the changed nets stopped the router on a broken
+# port net (checkConnectivity, then a crash), and a full reroute on the
+# incremental route's guides still had 5,902 violations after seven
+# iterations, where a new global route's had 250 after four. The round
+# therefore routes as the first does, with smaller margins, and the
+# registers that capture partition outputs get the hold margin that flat
+# timing asks for.
+TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=new SETUP_MARGIN=10 HOLD_MARGIN=5 \
   ECO_BOUNDARY_HOLD_PS=20
 
 $(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE

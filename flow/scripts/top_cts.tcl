@@ -386,6 +386,77 @@ if {[llength $tree_nets]} {
 }
 
 # ----------------------------------------------------------------------------
+# Early clock for the core reset
+# ----------------------------------------------------------------------------
+
+# The core reset leaves one synchronizer and reaches the enables of the
+# partition gates and of many register gates, whose clocks arrive well
+# ahead of the registers' own. Run 126's global route missed setup by
+# 75.0 ps from u_core_reset_sync.released to the enable of u_bank_gate1,
+# whose clock led the synchronizer's by 281 ps, and runs 123 and 124 missed
+# by up to 107 ps on the same reset tree. The synchronizer's registers
+# (EARLY_CLOCK_REGISTERS) therefore take their clock through a buffer of
+# their own from the clock net within EARLY_CLOCK_RADIUS_UM whose arrival
+# leads the registers' mean by EARLY_CLOCK_LEAD_PS. Moved to the partition
+# gates' branch, 294 ps earlier, the reset's short paths missed hold by up
+# to 141 ps, so the lead is a part of that.
+set early_sinks {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend early_sinks [$inst findITerm CLK]
+    }
+  }
+}
+if {[llength $early_sinks]} {
+  estimate_parasitics -placement
+  set early_target [expr {[flop_mean_arrival] - $::env(EARLY_CLOCK_LEAD_PS) - $::env(EARLY_CLOCK_BUFFER_PS)}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $early_sinks {
+    lassign [lrange [$iterm getAvgXY] 1 2] sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $early_sinks]}]
+    set y [expr {$y + $sink_y / [llength $early_sinks]}]
+  }
+  set early_source ""
+  set early_miss 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(EARLY_CLOCK_RADIUS_UM) * $dbu} {
+      continue
+    }
+    set miss [expr {abs([pin_arrival $driver] - $early_target)}]
+    if {$early_source eq "" || $miss < $early_miss} {
+      set early_source $net
+      set early_miss $miss
+      set early_arrival [pin_arrival $driver]
+    }
+  }
+  if {$early_source eq ""} {
+    error "cts: no clock net within $::env(EARLY_CLOCK_RADIUS_UM) um of the core reset registers"
+  }
+  set early_buffer [odb::dbInst_create $block $buffer_master clkbuf_early_reset]
+  set early_net [odb::dbNet_create $block clknet_early_reset]
+  $early_net setSigType CLOCK
+  [$early_buffer findITerm A] connect $early_source
+  [$early_buffer findITerm Y] connect $early_net
+  foreach iterm $early_sinks {
+    $iterm disconnect
+    $iterm connect $early_net
+  }
+  place_at $early_buffer $x $y
+  puts [format "cts: %d core reset registers clocked from %s at %.1f ps, target %.1f ps at SS" \
+    [llength $early_sinks] [$early_source getName] $early_arrival $early_target]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
