@@ -11,7 +11,7 @@ SIM_BUILD ?= build/sim
 # RTL benches under Icarus
 # ----------------------------------------------------------------------------
 
-IVERILOG   := iverilog -g2012 -gsupported-assertions
+IVERILOG   := iverilog -g2012 -gsupported-assertions -Isim
 SIM_MODELS := sim/fakeram_256x128.v sim/fakeram7_2048x39.v sim/exm_sim_clock_gate.v
 
 # Builds one bench: $(1) bench, $(2) RTL folder, $(3) output folder. Icarus
@@ -103,7 +103,7 @@ sim-scan: $(SIM_BUILD)/scan/liberty_cells.v $(filter $(SIM_BUILD)/%,$(BANK_NETLI
 # The partition's netlist fills the four exm_bank instances of the top's.
 # Verilator has two states, so these runs cannot show an unknown.
 VERILATOR_BENCH := verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -CFLAGS -O1 -DNETLIST
+  -Wno-TIMESCALEMOD -CFLAGS -O1 -DNETLIST +incdir+sim
 
 # Builds and runs one bench on both netlists: $(1) bench, $(2) output
 # folder, $(3) verdict line expected

@@ -8,9 +8,6 @@ module exm_latency_tb;
 
   import exm_pkg::*;
 
-  localparam int CLK_PERIOD   = 941;
-  localparam int RING_PERIOD  = 5000;
-  localparam int RESET_CYCLES = 4;
   localparam int HIT_BOUND    = 8;
   localparam int ANSWER_BOUND = 14;
   localparam int BANK_DEPTH   = 5;
@@ -28,61 +25,13 @@ module exm_latency_tb;
   // Design
   // ==========================================================================
 
-  logic                clk;
-  logic                ring_clk = 1'b0;
-  logic                rst_n = 1'b0;
-  logic                ring_rst_n = 1'b0;
-  logic                scan_en = 1'b0;
-  logic [20:0]         scan_in = '0;
-  logic [20:0]         scan_out;
-  logic                lkp_req_valid = 1'b0;
-  logic                lkp_req_ready;
-  logic [KEY_W-1:0]    lkp_req_key = '0;
-  logic [TAG_W-1:0]    lkp_req_tag = '0;
-  logic                lkp_rsp_valid;
-  logic [TAG_W-1:0]    lkp_rsp_tag;
-  logic                lkp_rsp_hit;
-  logic [2:0]          lkp_rsp_pattern;
-  logic [RESULT_W-1:0] lkp_rsp_result;
-  logic                ins_valid = 1'b0;
-  logic                ins_ready;
-  logic [INSERT_W-1:0] ins_data = '0;
-  logic                ins_done;
-  logic                ins_full;
-  logic                age_tick = 1'b0;
-  logic                ring_in_valid = 1'b0;
-  logic [15:0]         ring_in_data = '0;
-  logic                ring_out_valid;
-  logic [15:0]         ring_out_data;
-
-  exm dut (.*);
+  `include "exm_bench_ports.svh"
 
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  // The odd period of clk is split 471 ps low and 470 ps high
-  initial begin
-    forever begin
-      clk = 1'b0;
-      #(CLK_PERIOD - CLK_PERIOD / 2);
-      clk = 1'b1;
-      #(CLK_PERIOD / 2);
-    end
-  end
-
-  // The ring clock starts with an offset, since it is asynchronous to clk
-  initial begin
-    #1300;
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
-
-  // The edge count is read at falling edges, where a register loaded at
-  // edge n is seen with the count at n
-  longint edge_count = 0;
-
-  always @(posedge clk)
-    edge_count++;
+  `include "exm_bench_clocks.svh"
 
   // ==========================================================================
   // Pipeline points that both levels keep
@@ -324,16 +273,7 @@ module exm_latency_tb;
       $fatal(1);
     end
 
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(CLK_PERIOD / 4) rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
-        #(RING_PERIOD / 4) ring_rst_n = 1'b1;
-      end
-    join
+    release_resets();
 
     // Clearing sweep after reset
     wait (lkp_req_ready === 1'b1 && ins_ready === 1'b1);

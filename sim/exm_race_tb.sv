@@ -8,24 +8,13 @@ module exm_race_tb;
 
   import exm_pkg::*;
 
-  localparam int     CLK_PERIOD      = 941;
-  localparam int     CLK_LOW         = CLK_PERIOD - CLK_PERIOD / 2;
-  localparam int     RING_PERIOD     = 5000;
-  localparam int     RESET_CYCLES    = 4;
-  localparam int     ALIGN_PHASE     = 300;
-  localparam int     RING_HEADER_GAP = 16;
   localparam int     WAIT_LIMIT      = 2000;
   localparam int     DRAIN_LOOKUPS   = 16;
   localparam int     FILL_KEYS       = 4 * WAYS + 1;
   localparam int     SEARCH_LIMIT    = 200000;
   localparam int     NO_OFFSET       = 99;
 
-  localparam logic [15:0] REG_CONTROL    = 16'h0001;
-  localparam logic [15:0] REG_PATTERN_EN = 16'h0002;
-  localparam logic [15:0] REG_SCAN_LO    = 16'h0004;
-  localparam logic [15:0] REG_SCAN_HI    = 16'h0005;
-  localparam logic [15:0] REG_MASK1_0    = 16'h0010;
-  localparam logic [15:0] REG_SEED_BASE  = 16'h0030;
+  `include "exm_bench_registers.svh"
 
   localparam logic [7:0]  TARGET_BUCKET  = 8'h3C;
   localparam logic [63:0] SEED           = 64'h9e3779b97f4a7c15;
@@ -38,85 +27,13 @@ module exm_race_tb;
   // Design
   // ==========================================================================
 
-  logic                clk;
-  logic                ring_clk = 1'b0;
-  logic                rst_n = 1'b0;
-  logic                ring_rst_n = 1'b0;
-  logic                scan_en = 1'b0;
-  logic [20:0]         scan_in = '0;
-  logic [20:0]         scan_out;
-  logic                lkp_req_valid = 1'b0;
-  logic                lkp_req_ready;
-  logic [KEY_W-1:0]    lkp_req_key = '0;
-  logic [TAG_W-1:0]    lkp_req_tag = '0;
-  logic                lkp_rsp_valid;
-  logic [TAG_W-1:0]    lkp_rsp_tag;
-  logic                lkp_rsp_hit;
-  logic [2:0]          lkp_rsp_pattern;
-  logic [RESULT_W-1:0] lkp_rsp_result;
-  logic                ins_valid = 1'b0;
-  logic                ins_ready;
-  logic [INSERT_W-1:0] ins_data = '0;
-  logic                ins_done;
-  logic                ins_full;
-  logic                age_tick = 1'b0;
-  logic                ring_in_valid = 1'b0;
-  logic [15:0]         ring_in_data = '0;
-  logic                ring_out_valid;
-  logic [15:0]         ring_out_data;
-
-  exm dut (.*);
+  `include "exm_bench_ports.svh"
 
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  // Edge n of clk (n from 1) is at CLK_LOW + (n - 1) * CLK_PERIOD
-  initial begin
-    forever begin
-      clk = 1'b0;
-      #(CLK_LOW);
-      clk = 1'b1;
-      #(CLK_PERIOD / 2);
-    end
-  end
-
-  // The ring clock is held low until ring_resume when a header must be
-  // sampled at a chosen phase of clk. A held cycle is only longer than 5 ns.
-  longint ring_resume = 0;
-
-  initial begin
-    #1300;
-    forever begin
-      #(RING_PERIOD / 2);
-      if (ring_resume > $time)
-        #(ring_resume - $time);
-      ring_clk = 1'b1;
-      #(RING_PERIOD / 2);
-      ring_clk = 1'b0;
-    end
-  end
-
-  // Counts are read at falling edges, away from their own update
-  longint edge_count = 0;
-  longint ring_edge  = 0;
-
-  always @(posedge clk)
-    edge_count++;
-
-  always @(posedge ring_clk)
-    ring_edge++;
-
-  function automatic longint edge_time(input longint edge_number);
-    return CLK_LOW + (edge_number - 1) * CLK_PERIOD;
-  endfunction
-
-  int failures = 0;
-
-  function automatic void fail(input string message);
-    $display("FAIL: %s", message);
-    failures++;
-  endfunction
+  `include "exm_bench_clocks.svh"
 
   // ==========================================================================
   // Copy and write edges by hierarchical reference
@@ -141,205 +58,25 @@ module exm_race_tb;
   // Bucket hash, from the interface reference
   // ==========================================================================
 
-  function automatic logic [3:0] sbox(input logic [3:0] value);
-    logic [63:0] table_value;
-    table_value = 64'h2174_8FE3_DA09_B65C;
-    return table_value[4*value +: 4];
-  endfunction
-
-  function automatic logic [63:0] substitute(input logic [63:0] value);
-    logic [63:0] result;
-    for (int nibble = 0; nibble < 16; nibble++)
-      result[4*nibble +: 4] = sbox(value[4*nibble +: 4]);
-    return result;
-  endfunction
-
-  function automatic logic [63:0] permute(input logic [63:0] value);
-    logic [63:0] result;
-    for (int index = 0; index < 63; index++)
-      result[(16 * index) % 63] = value[index];
-    result[63] = value[63];
-    return result;
-  endfunction
-
-  function automatic logic [7:0] bucket_hash(input logic [63:0] seed, input logic [2:0] pattern,
-                                             input logic [KEY_W-1:0] key);
-    logic [63:0] a;
-    logic [63:0] b;
-    logic [63:0] mixed;
-    logic [63:0] u;
-    logic [7:0]  bucket;
-    a = key[63:0] ^ seed;
-    b = {21'b0, pattern, key[103:64]} ^ {seed[31:0], seed[63:32]};
-    mixed = permute(substitute(b));
-    u = substitute(permute(substitute(a)) ^ {mixed[61:0], mixed[63:62]});
-    bucket = '0;
-    for (int lane = 0; lane < 8; lane++)
-      bucket = bucket ^ 8'({u[8*lane +: 8], u[8*lane +: 8]} << lane >> 8);
-    return bucket;
-  endfunction
+  `include "exm_bench_hash.svh"
 
   // ==========================================================================
   // Ring driver
   // ==========================================================================
 
-  logic [15:0] returned_words [$];
-  logic        output_before = 1'b0;
-  longint      last_header_edge = -100;
-  int          header_gap;
-
-  always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1 && output_before !== 1'b1)
-      returned_words.delete();
-    if (ring_out_valid === 1'b1)
-      returned_words.push_back(ring_out_data);
-    output_before = ring_out_valid;
-  end
-
-  // Sends one frame and waits for it to come back. With align_edge at 0 or
-  // above, the node samples the header ALIGN_PHASE after that clk edge.
-  task automatic ring_frame(input logic [1:0] operation, input logic [15:0] address, input logic [15:0] data,
-                            input longint align_edge, output logic [1:0] status, output logic [15:0] value);
-    longint sample_time;
-    longint header_edge;
-    @(negedge ring_clk);
-    while (ring_edge + 1 - last_header_edge < RING_HEADER_GAP)
-      @(negedge ring_clk);
-
-    if (align_edge >= 0) begin
-      sample_time = edge_time(align_edge) + ALIGN_PHASE;
-      while ($time + RING_PERIOD / 2 + 2 * RING_PERIOD <= sample_time)
-        @(negedge ring_clk);
-      if (sample_time - RING_PERIOD < $time + RING_PERIOD / 2)
-        fail($sformatf("bench: header for edge %0d asked for too late", align_edge));
-      ring_resume = sample_time - RING_PERIOD;
-    end
-
-    // Header, address and data on three edges, then idle
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data  <= {8'h00, operation, 2'd0, 4'h0};
-    @(posedge ring_clk);
-    header_edge = ring_edge;
-    header_gap = int'(header_edge - last_header_edge);
-    if (header_edge - last_header_edge < RING_HEADER_GAP)
-      fail($sformatf("bench: headers %0d ring cycles apart", header_edge - last_header_edge));
-    last_header_edge = header_edge;
-    if (align_edge >= 0 && $time != sample_time)
-      fail($sformatf("bench: header sampled at %0d ps, meant %0d ps", $time, sample_time));
-    ring_in_data  <= address;
-    @(posedge ring_clk);
-    ring_in_data  <= data;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
-
-    while (ring_edge < header_edge + 14)
-      @(posedge ring_clk);
-    if (returned_words.size() != 3) begin
-      fail($sformatf("ring frame to %h came back with %0d words", address, returned_words.size()));
-      status = 2'd0;
-      value  = '0;
-    end else begin
-      logic [15:0] header_word;
-      header_word = returned_words[0];
-      status = header_word[5:4];
-      value  = returned_words[2];
-    end
-  endtask
-
-  task automatic reg_write(input logic [15:0] address, input logic [15:0] data);
-    logic [1:0]  status;
-    logic [15:0] value;
-    ring_frame(2'd1, address, data, -1, status, value);
-    if (status !== 2'd1)
-      fail($sformatf("write of %h to %h: status %0d", data, address, status));
-  endtask
-
-  task automatic reg_read(input logic [15:0] address, output logic [15:0] value);
-    logic [1:0] status;
-    ring_frame(2'd0, address, 16'h0000, -1, status, value);
-    if (status !== 2'd1)
-      fail($sformatf("read of %h: status %0d", address, status));
-  endtask
+  `include "exm_bench_ring.svh"
 
   // ==========================================================================
   // Lookup and insert drivers
   // ==========================================================================
 
-  logic [KEY_W-1:0] lookup_keys [$];
-  logic [TAG_W-1:0] lookup_tags [$];
-  logic [TAG_W-1:0] next_tag = '0;
-  int               responses = 0;
-  int               response_hits = 0;
-  logic             last_hit;
-  logic [2:0]       last_pattern;
-  logic [31:0]      last_result;
-
-  always @(posedge clk) begin
-    if (lkp_req_valid && lkp_req_ready) begin
-      void'(lookup_keys.pop_front());
-      void'(lookup_tags.pop_front());
-    end
-    if (lookup_keys.size() > 0) begin
-      lkp_req_valid <= 1'b1;
-      lkp_req_key   <= lookup_keys[0];
-      lkp_req_tag   <= lookup_tags[0];
-    end else begin
-      lkp_req_valid <= 1'b0;
-    end
-    if (lkp_rsp_valid === 1'b1) begin
-      responses++;
-      response_hits += int'(lkp_rsp_hit === 1'b1);
-      last_hit     = lkp_rsp_hit;
-      last_pattern = lkp_rsp_pattern;
-      last_result  = lkp_rsp_result;
-    end
-  end
-
-  task automatic push_lookup(input logic [KEY_W-1:0] key);
-    lookup_keys.push_back(key);
-    lookup_tags.push_back(next_tag);
-    next_tag++;
-  endtask
-
-  task automatic wait_responses(input int count);
-    for (int cycle = 0; cycle < WAIT_LIMIT && responses < count; cycle++)
-      @(negedge clk);
-    if (responses < count)
-      fail($sformatf("%0d of %0d lookups answered", responses, count));
-  endtask
-
-  task automatic lookup_one(input logic [KEY_W-1:0] key, output logic hit, output logic [2:0] pattern,
-                            output logic [31:0] result);
-    int answered;
-    answered = responses;
-    push_lookup(key);
-    wait_responses(answered + 1);
-    hit     = last_hit;
-    pattern = last_pattern;
-    result  = last_result;
-  endtask
+  `include "exm_bench_drivers.svh"
 
   task automatic insert(input logic [KEY_W-1:0] key, input logic [31:0] result, input logic [2:0] pattern,
                         input logic one_shot, output logic full);
-    @(negedge clk);
-    ins_data  = {key, result, pattern, one_shot, 8'd200};
-    ins_valid = 1'b1;
-    do
-      @(posedge clk);
-    while (ins_ready !== 1'b1);
-    @(negedge clk);
-    ins_valid = 1'b0;
-    for (int cycle = 0; cycle < WAIT_LIMIT; cycle++) begin
-      if (ins_done === 1'b1) begin
-        full = ins_full;
-        return;
-      end
-      @(negedge clk);
-    end
-    fail($sformatf("insert of %h gave no ins_done", key));
-    full = 1'b1;
+    bit done;
+    insert_entry(key, result, pattern, one_shot, 8'd200, done);
+    full = done ? ins_full : 1'b1;
   endtask
 
   // ==========================================================================
@@ -595,16 +332,7 @@ module exm_race_tb;
     logic [15:0] returned;
     longint      header;
 
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(CLK_PERIOD / 4) rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
-        #(RING_PERIOD / 4) ring_rst_n = 1'b1;
-      end
-    join
+    release_resets();
     wait (lkp_req_ready === 1'b1 && ins_ready === 1'b1);
 
     find_keys();

@@ -8,9 +8,6 @@ module exm_reset_traffic_tb;
 
   import exm_pkg::*;
 
-  localparam int CLK_PERIOD   = 941;
-  localparam int RING_PERIOD  = 5000;
-  localparam int RESET_CYCLES = 4;
   localparam int FILL_ENTRIES = 40;
   localparam int ANSWER_LIMIT = 2000;
   localparam int WAIT_LIMIT   = 5000;
@@ -27,15 +24,12 @@ module exm_reset_traffic_tb;
   localparam int READY_EDGE_LAST  = 271;
   localparam int STORED_DONE      = 21;
 
-  // Registers and their reset values
-  localparam logic [15:0] ADDRESS_STATUS     = 16'h0000;
-  localparam logic [15:0] ADDRESS_CONTROL    = 16'h0001;
-  localparam logic [15:0] ADDRESS_PATTERN_EN = 16'h0002;
-  localparam logic [15:0] ADDRESS_AGE_UNIT   = 16'h0003;
-  localparam logic [15:0] ADDRESS_MASK1_0    = 16'h0010;
-  localparam logic [15:0] AGE_UNIT_RESET     = 16'h03E8;
-  localparam logic [15:0] MASK_RESET         = 16'hFFFF;
-  localparam logic [15:0] AGE_UNIT_WRITTEN   = 16'h0005;
+  `include "exm_bench_registers.svh"
+
+  // Reset values and the age unit written
+  localparam logic [15:0] AGE_UNIT_RESET   = 16'h03E8;
+  localparam logic [15:0] MASK_RESET       = 16'hFFFF;
+  localparam logic [15:0] AGE_UNIT_WRITTEN = 16'h0005;
 
   localparam logic [1:0] RING_READ  = 2'd0;
   localparam logic [1:0] RING_WRITE = 2'd1;
@@ -50,63 +44,13 @@ module exm_reset_traffic_tb;
   // Design
   // ==========================================================================
 
-  logic                clk;
-  logic                ring_clk = 1'b0;
-  logic                rst_n = 1'b0;
-  logic                ring_rst_n = 1'b0;
-  logic                scan_en = 1'b0;
-  logic [20:0]         scan_in = '0;
-  logic [20:0]         scan_out;
-  logic                lkp_req_valid = 1'b0;
-  logic                lkp_req_ready;
-  logic [KEY_W-1:0]    lkp_req_key = '0;
-  logic [TAG_W-1:0]    lkp_req_tag = '0;
-  logic                lkp_rsp_valid;
-  logic [TAG_W-1:0]    lkp_rsp_tag;
-  logic                lkp_rsp_hit;
-  logic [2:0]          lkp_rsp_pattern;
-  logic [RESULT_W-1:0] lkp_rsp_result;
-  logic                ins_valid = 1'b0;
-  logic                ins_ready;
-  logic [INSERT_W-1:0] ins_data = '0;
-  logic                ins_done;
-  logic                ins_full;
-  logic                age_tick = 1'b0;
-  logic                ring_in_valid = 1'b0;
-  logic [15:0]         ring_in_data = '0;
-  logic                ring_out_valid;
-  logic [15:0]         ring_out_data;
-
-  exm dut (.*);
+  `include "exm_bench_ports.svh"
 
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  initial begin
-    forever begin
-      clk = 1'b0;
-      #(CLK_PERIOD - CLK_PERIOD / 2);
-      clk = 1'b1;
-      #(CLK_PERIOD / 2);
-    end
-  end
-
-  initial begin
-    #1300;
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
-
-  // Both counts are read at falling edges, where a register loaded at edge
-  // n is seen with the count at n
-  longint edge_count = 0;
-  longint ring_count = 0;
-
-  always @(posedge clk)
-    edge_count++;
-
-  always @(posedge ring_clk)
-    ring_count++;
+  `include "exm_bench_clocks.svh"
 
   // ==========================================================================
   // Faults
@@ -118,7 +62,7 @@ module exm_reset_traffic_tb;
   task automatic fault(input string text);
     failures++;
     if (printed < PRINT_LIMIT)
-      $display("FAULT at clk edge %0d, ring edge %0d: %s", edge_count, ring_count, text);
+      $display("FAULT at clk edge %0d, ring edge %0d: %s", edge_count, ring_edge, text);
     printed++;
   endtask
 
@@ -425,11 +369,11 @@ module exm_reset_traffic_tb;
   logic [15:0] out_data_log  [LOG_CYCLES];
 
   always @(negedge ring_clk) begin
-    if (ring_count < LOG_CYCLES) begin
-      out_valid_log[ring_count] = ring_out_valid === 1'b1;
-      out_data_log[ring_count]  = ring_out_data;
+    if (ring_edge < LOG_CYCLES) begin
+      out_valid_log[ring_edge] = ring_out_valid === 1'b1;
+      out_data_log[ring_edge]  = ring_out_data;
     end
-    if (ring_count > 8 && (^{ring_out_valid, ring_out_data}) === 1'bx) begin
+    if (ring_edge > 8 && (^{ring_out_valid, ring_out_data}) === 1'bx) begin
       unknown_samples++;
       fault($sformatf("unknown ring output: valid %b data %h", ring_out_valid, ring_out_data));
     end
@@ -445,7 +389,7 @@ module exm_reset_traffic_tb;
     @(negedge ring_clk);
     ring_in_valid = valid;
     ring_in_data  = data;
-    sample_edge   = ring_count + 1;
+    sample_edge   = ring_edge + 1;
   endtask
 
   task automatic ring_frame(input logic [7:0] hop, input logic [1:0] operation, input logic [15:0] address,
@@ -464,7 +408,7 @@ module exm_reset_traffic_tb;
   endfunction
 
   task automatic wait_ring(input longint count);
-    while (ring_count < count + 1)
+    while (ring_edge < count + 1)
       @(negedge ring_clk);
   endtask
 
@@ -671,16 +615,7 @@ module exm_reset_traffic_tb;
     foreach (tag_state[tag])
       tag_state[tag] = TAG_FREE;
 
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(CLK_PERIOD / 4) rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
-        #(RING_PERIOD / 4) ring_rst_n = 1'b1;
-      end
-    join
+    release_resets();
     wait (lkp_req_ready === 1'b1 && ins_ready === 1'b1);
     $display("Each reset alone in mid-traffic, on the %s", LEVEL);
     $display("");
@@ -699,9 +634,9 @@ module exm_reset_traffic_tb;
     // Core reset with frames during it and one in the first ring cycle after
     // ------------------------------------------------------------------------
 
-    register_write("W1", ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN);
+    register_write("W1", REG_AGE_UNIT, AGE_UNIT_WRITTEN);
     ring_gap();
-    register_read("R1", ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN);
+    register_read("R1", REG_AGE_UNIT, AGE_UNIT_WRITTEN);
     ring_gap();
 
     mode = MODE_TRAFFIC;
@@ -714,11 +649,11 @@ module exm_reset_traffic_tb;
     // A read during the reset gets status 2 and 0, and a frame for the
     // next node passes unchanged but for its hop count
     repeat (2) @(negedge ring_clk);
-    ring_frame(8'd0, RING_READ, ADDRESS_AGE_UNIT, 16'h5A5A, frame_edge);
+    ring_frame(8'd0, RING_READ, REG_AGE_UNIT, 16'h5A5A, frame_edge);
     ring_gap();
-    ring_frame(8'd1, RING_WRITE, ADDRESS_AGE_UNIT, 16'hBEEF, frame_edge_second);
-    check_frame("A", frame_edge, header(8'd0, RING_READ, 2'd2), ADDRESS_AGE_UNIT, 16'd0, 1'b0, returned);
-    check_frame("E", frame_edge_second, header(8'd0, RING_WRITE, 2'd0), ADDRESS_AGE_UNIT, 16'hBEEF, 1'b0,
+    ring_frame(8'd1, RING_WRITE, REG_AGE_UNIT, 16'hBEEF, frame_edge_second);
+    check_frame("A", frame_edge, header(8'd0, RING_READ, 2'd2), REG_AGE_UNIT, 16'd0, 1'b0, returned);
+    check_frame("E", frame_edge_second, header(8'd0, RING_WRITE, 2'd0), REG_AGE_UNIT, 16'hBEEF, 1'b0,
                 returned);
     ring_gap();
 
@@ -729,23 +664,23 @@ module exm_reset_traffic_tb;
     core_reset_rise();
     ring_in_valid = 1'b1;
     ring_in_data  = header(8'd0, RING_READ, 2'd0);
-    frame_edge    = ring_count + 1;
-    ring_word(1'b1, ADDRESS_STATUS, unused);
+    frame_edge    = ring_edge + 1;
+    ring_word(1'b1, REG_STATUS, unused);
     ring_word(1'b1, 16'd0, unused);
     ring_word(1'b0, 16'd0, unused);
     $display("core reset 1: rst_n high after clk edge %0d, %0d clk cycles low", rise_base, rise_base - fall_base);
-    check_frame("C", frame_edge, header(8'd0, RING_READ, 2'd1), ADDRESS_STATUS, 16'h0001, 1'b0, returned);
+    check_frame("C", frame_edge, header(8'd0, RING_READ, 2'd1), REG_STATUS, 16'h0001, 1'b0, returned);
     ring_gap();
-    register_read("D", ADDRESS_AGE_UNIT, AGE_UNIT_RESET);
+    register_read("D", REG_AGE_UNIT, AGE_UNIT_RESET);
     ring_gap();
-    register_read("D2", ADDRESS_CONTROL, 16'h0000);
+    register_read("D2", REG_CONTROL, 16'h0000);
     after_core_reset("core reset 1");
 
     // ------------------------------------------------------------------------
     // Core reset that ends while a ring request is up
     // ------------------------------------------------------------------------
 
-    register_write("W2", ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN);
+    register_write("W2", REG_AGE_UNIT, AGE_UNIT_WRITTEN);
     ring_gap();
     mode = MODE_TRAFFIC;
     wait_clk(300);
@@ -757,21 +692,21 @@ module exm_reset_traffic_tb;
     // B's request rises at its ring edge 4 and the status is chosen at edge
     // 8, so rst_n rising between edges 5 and 6 leaves the request up
     repeat (4) @(negedge ring_clk);
-    ring_frame(8'd0, RING_WRITE, ADDRESS_AGE_UNIT, 16'h0007, frame_edge);
+    ring_frame(8'd0, RING_WRITE, REG_AGE_UNIT, 16'h0007, frame_edge);
     wait_ring(frame_edge + 4);
     core_reset_rise();
     $display("core reset 2: rst_n high after clk edge %0d, ring edge %0d, header of B at ring edge %0d", rise_base,
-             ring_count, frame_edge);
-    check_frame("B", frame_edge, header(8'd0, RING_WRITE, 2'd2), ADDRESS_AGE_UNIT, 16'h0007, 1'b0, returned);
+             ring_edge, frame_edge);
+    check_frame("B", frame_edge, header(8'd0, RING_WRITE, 2'd2), REG_AGE_UNIT, 16'h0007, 1'b0, returned);
     ring_gap();
-    register_read("R2", ADDRESS_AGE_UNIT, AGE_UNIT_RESET);
+    register_read("R2", REG_AGE_UNIT, AGE_UNIT_RESET);
     after_core_reset("core reset 2");
 
     // ------------------------------------------------------------------------
     // Ring reset during a stream of words, a frame in the first cycle after
     // ------------------------------------------------------------------------
 
-    register_write("W3", ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN);
+    register_write("W3", REG_AGE_UNIT, AGE_UNIT_WRITTEN);
     ring_gap();
     mode = MODE_TRAFFIC;
     wait_clk(100);
@@ -779,27 +714,27 @@ module exm_reset_traffic_tb;
 
     // A frame for the next node that runs on as a stream of words
     ring_word(1'b1, header(8'd1, RING_READ, 2'd0), frame_edge);
-    ring_word(1'b1, ADDRESS_PATTERN_EN, unused);
+    ring_word(1'b1, REG_PATTERN_EN, unused);
     for (int word = 0; word < 20; word++)
       ring_word(1'b1, 16'hA500 | 16'(word), unused);
     #(RING_PERIOD / 4);
     ring_reset_fall();
-    fall_base = ring_count;
+    fall_base = ring_edge;
     for (int word = 0; word < 6; word++)
       ring_word(1'b1, 16'h5A00 | 16'(word), unused);
     #(RING_PERIOD / 4);
     ring_rst_n    = 1'b1;
     ring_in_valid = 1'b1;
     ring_in_data  = header(8'd0, RING_READ, 2'd0);
-    frame_edge_second = ring_count + 1;
-    ring_word(1'b1, ADDRESS_AGE_UNIT, unused);
+    frame_edge_second = ring_edge + 1;
+    ring_word(1'b1, REG_AGE_UNIT, unused);
     ring_word(1'b1, 16'd0, unused);
     ring_word(1'b0, 16'd0, unused);
     $display("ring reset 1: ring_rst_n low after ring edge %0d, high after ring edge %0d", fall_base,
              frame_edge_second - 1);
 
-    check_frame("V", frame_edge, header(8'd0, RING_READ, 2'd0), ADDRESS_PATTERN_EN, 16'hA500, 1'b0, returned);
-    check_frame("G", frame_edge_second, header(8'd0, RING_READ, 2'd1), ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN, 1'b0,
+    check_frame("V", frame_edge, header(8'd0, RING_READ, 2'd0), REG_PATTERN_EN, 16'hA500, 1'b0, returned);
+    check_frame("G", frame_edge_second, header(8'd0, RING_READ, 2'd1), REG_AGE_UNIT, AGE_UNIT_WRITTEN, 1'b0,
                 returned);
     if (!out_valid_log[fall_base + 1] || !out_valid_log[fall_base + 2])
       fault("ring_out_valid fell before the third ring cycle after ring_rst_n went low");
@@ -817,10 +752,10 @@ module exm_reset_traffic_tb;
     // Ring reset while an access is passed to the clk domain
     // ------------------------------------------------------------------------
 
-    ring_frame(8'd0, RING_WRITE, ADDRESS_MASK1_0, 16'h1234, frame_edge);
+    ring_frame(8'd0, RING_WRITE, REG_MASK1_0, 16'h1234, frame_edge);
     wait_ring(frame_edge + 4);
     ring_reset_fall();
-    fall_base = ring_count;
+    fall_base = ring_edge;
     repeat (5) @(negedge ring_clk);
     #(RING_PERIOD / 4);
     ring_rst_n = 1'b1;
@@ -830,8 +765,8 @@ module exm_reset_traffic_tb;
       if (cycle < LOG_CYCLES && out_valid_log[cycle])
         fault($sformatf("ring_out_valid high in ring cycle %0d during ring reset 2", cycle));
     ring_gap();
-    ring_frame(8'd0, RING_READ, ADDRESS_MASK1_0, 16'd0, frame_edge);
-    check_frame("M", frame_edge, header(8'd0, RING_READ, 2'd1), ADDRESS_MASK1_0, 16'd0, 1'b1, returned);
+    ring_frame(8'd0, RING_READ, REG_MASK1_0, 16'd0, frame_edge);
+    check_frame("M", frame_edge, header(8'd0, RING_READ, 2'd1), REG_MASK1_0, 16'd0, 1'b1, returned);
     if (returned !== MASK_RESET && returned !== 16'h1234)
       fault($sformatf("MASK1_0 reads %h after the write in flight, expected %h or 1234", returned, MASK_RESET));
     if (returned === 16'h1234)
@@ -839,7 +774,7 @@ module exm_reset_traffic_tb;
     else
       $display("ring reset 2: the write in flight was not performed");
     ring_gap();
-    register_read("R3", ADDRESS_AGE_UNIT, AGE_UNIT_WRITTEN);
+    register_read("R3", REG_AGE_UNIT, AGE_UNIT_WRITTEN);
     wait_idle("ring resets");
 
     // ------------------------------------------------------------------------

@@ -8,11 +8,6 @@ module exm_wrap_tb;
 
   import exm_pkg::*;
 
-  localparam int CLK_PERIOD    = 941;
-  localparam int CLK_LOW       = CLK_PERIOD - CLK_PERIOD / 2;
-  localparam int RING_PERIOD   = 5000;
-  localparam int RESET_CYCLES  = 4;
-  localparam int HEADER_GAP    = 16;
   localparam int WAIT_LIMIT    = 2000;
   localparam int SEARCH_LIMIT  = 100000;
   localparam int COUNTERS      = 19;
@@ -21,14 +16,7 @@ module exm_wrap_tb;
   // 12 cycles a position
   localparam int SCAN_PASS     = BUCKETS * WAYS * 12;
 
-  localparam logic [15:0] REG_CONTROL    = 16'h0001;
-  localparam logic [15:0] REG_PATTERN_EN = 16'h0002;
-  localparam logic [15:0] REG_AGE_UNIT   = 16'h0003;
-  localparam logic [15:0] REG_SCAN_LO    = 16'h0004;
-  localparam logic [15:0] REG_SCAN_HI    = 16'h0005;
-  localparam logic [15:0] REG_ECC_WAY    = 16'h0006;
-  localparam logic [15:0] REG_ECC_RESULT = 16'h0007;
-  localparam logic [15:0] REG_SEED_BASE  = 16'h0030;
+  `include "exm_bench_registers.svh"
 
   // Counters in the order of the register map
   localparam int PROBES0    = 0;
@@ -50,172 +38,25 @@ module exm_wrap_tb;
   // Design
   // ==========================================================================
 
-  logic                clk;
-  logic                ring_clk = 1'b0;
-  logic                rst_n = 1'b0;
-  logic                ring_rst_n = 1'b0;
-  logic                scan_en = 1'b0;
-  logic [20:0]         scan_in = '0;
-  logic [20:0]         scan_out;
-  logic                lkp_req_valid = 1'b0;
-  logic                lkp_req_ready;
-  logic [KEY_W-1:0]    lkp_req_key = '0;
-  logic [TAG_W-1:0]    lkp_req_tag = '0;
-  logic                lkp_rsp_valid;
-  logic [TAG_W-1:0]    lkp_rsp_tag;
-  logic                lkp_rsp_hit;
-  logic [2:0]          lkp_rsp_pattern;
-  logic [RESULT_W-1:0] lkp_rsp_result;
-  logic                ins_valid = 1'b0;
-  logic                ins_ready;
-  logic [INSERT_W-1:0] ins_data = '0;
-  logic                ins_done;
-  logic                ins_full;
-  logic                age_tick = 1'b0;
-  logic                ring_in_valid = 1'b0;
-  logic [15:0]         ring_in_data = '0;
-  logic                ring_out_valid;
-  logic [15:0]         ring_out_data;
-
-  exm dut (.*);
+  `include "exm_bench_ports.svh"
 
   // ==========================================================================
   // Clocks
   // ==========================================================================
 
-  initial begin
-    forever begin
-      clk = 1'b0;
-      #(CLK_LOW);
-      clk = 1'b1;
-      #(CLK_PERIOD / 2);
-    end
-  end
-
-  // The ring clock starts with an offset, since it is asynchronous to clk
-  initial begin
-    #1300;
-    forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
-  end
-
-  longint ring_edge = 0;
-
-  always @(posedge ring_clk)
-    ring_edge++;
-
-  int failures = 0;
-
-  function automatic void fail(input string message);
-    $display("FAIL: %s", message);
-    failures++;
-  endfunction
+  `include "exm_bench_clocks.svh"
 
   // ==========================================================================
   // Bucket hash, from the interface reference
   // ==========================================================================
 
-  function automatic logic [3:0] sbox(input logic [3:0] value);
-    logic [63:0] table_value;
-    table_value = 64'h2174_8FE3_DA09_B65C;
-    return table_value[4*value +: 4];
-  endfunction
-
-  function automatic logic [63:0] substitute(input logic [63:0] value);
-    logic [63:0] result;
-    for (int nibble = 0; nibble < 16; nibble++)
-      result[4*nibble +: 4] = sbox(value[4*nibble +: 4]);
-    return result;
-  endfunction
-
-  function automatic logic [63:0] permute(input logic [63:0] value);
-    logic [63:0] result;
-    for (int index = 0; index < 63; index++)
-      result[(16 * index) % 63] = value[index];
-    result[63] = value[63];
-    return result;
-  endfunction
-
-  function automatic logic [7:0] bucket_hash(input logic [63:0] seed, input logic [2:0] pattern,
-                                             input logic [KEY_W-1:0] key);
-    logic [63:0] a;
-    logic [63:0] b;
-    logic [63:0] mixed;
-    logic [63:0] u;
-    logic [7:0]  bucket;
-    a = key[63:0] ^ seed;
-    b = {21'b0, pattern, key[103:64]} ^ {seed[31:0], seed[63:32]};
-    mixed = permute(substitute(b));
-    u = substitute(permute(substitute(a)) ^ {mixed[61:0], mixed[63:62]});
-    bucket = '0;
-    for (int lane = 0; lane < 8; lane++)
-      bucket = bucket ^ 8'({u[8*lane +: 8], u[8*lane +: 8]} << lane >> 8);
-    return bucket;
-  endfunction
+  `include "exm_bench_hash.svh"
 
   // ==========================================================================
   // Ring driver
   // ==========================================================================
 
-  logic [15:0] returned_words [$];
-  logic        output_before = 1'b0;
-  longint      last_header_edge = -100;
-
-  always @(posedge ring_clk) begin
-    if (ring_out_valid === 1'b1 && output_before !== 1'b1)
-      returned_words.delete();
-    if (ring_out_valid === 1'b1)
-      returned_words.push_back(ring_out_data);
-    output_before = ring_out_valid;
-  end
-
-  task automatic ring_frame(input logic [1:0] operation, input logic [15:0] address, input logic [15:0] data,
-                            output logic [1:0] status, output logic [15:0] value);
-    longint header_edge;
-    @(negedge ring_clk);
-    while (ring_edge + 1 - last_header_edge < HEADER_GAP)
-      @(negedge ring_clk);
-
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data  <= {8'h00, operation, 2'd0, 4'h0};
-    @(posedge ring_clk);
-    header_edge = ring_edge;
-    last_header_edge = header_edge;
-    ring_in_data  <= address;
-    @(posedge ring_clk);
-    ring_in_data  <= data;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data  <= '0;
-
-    while (ring_edge < header_edge + 14)
-      @(posedge ring_clk);
-    if (returned_words.size() != 3) begin
-      fail($sformatf("ring frame to %h came back with %0d words", address, returned_words.size()));
-      status = 2'd0;
-      value  = '0;
-    end else begin
-      logic [15:0] header_word;
-      header_word = returned_words[0];
-      status = header_word[5:4];
-      value  = returned_words[2];
-    end
-  endtask
-
-  task automatic reg_write(input logic [15:0] address, input logic [15:0] data);
-    logic [1:0]  status;
-    logic [15:0] value;
-    ring_frame(2'd1, address, data, status, value);
-    if (status !== 2'd1)
-      fail($sformatf("write of %h to %h: status %0d", data, address, status));
-  endtask
-
-  task automatic reg_read(input logic [15:0] address, output logic [15:0] value);
-    logic [1:0] status;
-    ring_frame(2'd0, address, 16'h0000, status, value);
-    if (status !== 2'd1)
-      fail($sformatf("read of %h: status %0d", address, status));
-  endtask
+  `include "exm_bench_ring.svh"
 
   // ==========================================================================
   // Counters through the register ring
@@ -297,70 +138,25 @@ module exm_wrap_tb;
   // Lookup and insert drivers
   // ==========================================================================
 
-  logic [KEY_W-1:0] lookup_keys [$];
-  logic [TAG_W-1:0] next_tag = '0;
-  int               responses = 0;
-  logic             last_hit;
-  logic [2:0]       last_pattern;
-  logic [31:0]      last_result;
-
-  always @(posedge clk) begin
-    if (lkp_req_valid && lkp_req_ready) begin
-      void'(lookup_keys.pop_front());
-      next_tag++;
-    end
-    if (lookup_keys.size() > 0) begin
-      lkp_req_valid <= 1'b1;
-      lkp_req_key   <= lookup_keys[0];
-      lkp_req_tag   <= next_tag;
-    end else begin
-      lkp_req_valid <= 1'b0;
-    end
-    if (lkp_rsp_valid === 1'b1) begin
-      responses++;
-      last_hit     = lkp_rsp_hit;
-      last_pattern = lkp_rsp_pattern;
-      last_result  = lkp_rsp_result;
-    end
-  end
-
-  task automatic wait_responses(input int count);
-    for (int cycle = 0; cycle < WAIT_LIMIT && responses < count; cycle++)
-      @(negedge clk);
-    if (responses < count)
-      fail($sformatf("%0d of %0d lookups answered", responses, count));
-  endtask
+  `include "exm_bench_drivers.svh"
 
   task automatic expect_lookup(input logic [KEY_W-1:0] key, input logic hit, input logic [2:0] pattern,
                                input logic [31:0] result);
-    int answered;
-    answered = responses;
-    lookup_keys.push_back(key);
-    wait_responses(answered + 1);
-    if (last_hit !== hit || (hit && (last_pattern !== pattern || last_result !== result)))
+    logic        answer_hit;
+    logic [2:0]  answer_pattern;
+    logic [31:0] answer_result;
+    lookup_one(key, answer_hit, answer_pattern, answer_result);
+    if (answer_hit !== hit || (hit && (answer_pattern !== pattern || answer_result !== result)))
       fail($sformatf("lookup of %h: hit %b, pattern %0d, result %h, expected hit %b, pattern %0d, result %h", key,
-                     last_hit, last_pattern, last_result, hit, pattern, result));
+                     answer_hit, answer_pattern, answer_result, hit, pattern, result));
   endtask
 
   task automatic insert(input logic [KEY_W-1:0] key, input logic [31:0] result, input logic [2:0] pattern,
                         input logic one_shot, input logic [7:0] lifetime, input logic expect_full);
-    @(negedge clk);
-    ins_data  = {key, result, pattern, one_shot, lifetime};
-    ins_valid = 1'b1;
-    do
-      @(posedge clk);
-    while (ins_ready !== 1'b1);
-    @(negedge clk);
-    ins_valid = 1'b0;
-    for (int cycle = 0; cycle < WAIT_LIMIT; cycle++) begin
-      if (ins_done === 1'b1) begin
-        if (ins_full !== expect_full)
-          fail($sformatf("insert of %h: ins_full %b, expected %b", key, ins_full, expect_full));
-        return;
-      end
-      @(negedge clk);
-    end
-    fail($sformatf("insert of %h gave no ins_done", key));
+    bit done;
+    insert_entry(key, result, pattern, one_shot, lifetime, done);
+    if (done && ins_full !== expect_full)
+      fail($sformatf("insert of %h: ins_full %b, expected %b", key, ins_full, expect_full));
   endtask
 
   // ==========================================================================
@@ -461,8 +257,8 @@ module exm_wrap_tb;
     hits = 0;
     for (int entry = 0; entry < 2; entry++) begin
       answered = responses;
-      lookup_keys.push_back(keys[entry]);
-      lookup_keys.push_back(keys[entry]);
+      push_lookup(keys[entry]);
+      push_lookup(keys[entry]);
       wait_responses(answered + 1);
       hits += int'(last_hit === 1'b1);
       wait_responses(answered + 2);
@@ -556,16 +352,7 @@ module exm_wrap_tb;
   // ==========================================================================
 
   initial begin
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge clk);
-        #(CLK_PERIOD / 4) rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
-        #(RING_PERIOD / 4) ring_rst_n = 1'b1;
-      end
-    join
+    release_resets();
     wait (lkp_req_ready === 1'b1 && ins_ready === 1'b1);
 
     // Scanner stopped, one seed in every bank, then a sweep to apply it
