@@ -19,19 +19,9 @@ set checks {SS {setup max} FF {hold min}}
 # The top's netlist with each copy of the partition as its Liberty view.
 proc open_views {} {
   set bank_lib [flat_file ABSTRACT_BANK_LIB_[flat_setting FLAT_CORNER]]
-  set count 0
-  foreach lib [lsort -unique [flat_setting FLAT_LIBS]] {
-    if {[string match exm_bank* [file tail $lib]]} {
-      continue
-    }
-    if {![file readable $lib]} {
-      error "FLAT_LIBS: $lib does not exist"
-    }
-    read_liberty $lib
-    incr count
-  }
+  flat_read_libraries
   read_liberty $bank_lib
-  puts "abstract: $count Liberty files and $bank_lib"
+  puts "abstract: the partition's view $bank_lib"
 
   read_verilog [flat_file FLAT_TOP_NETLIST]
   link_design exm
@@ -68,19 +58,6 @@ proc open_views {} {
   flat_read_constraints
   flat_check_clocks
   return $copies
-}
-
-# Partition pins by direction, without the clock pin.
-proc boundary_pins {copies direction} {
-  set pins {}
-  foreach copy $copies {
-    foreach pin [get_pins $copy/*] {
-      if {[get_property $pin direction] eq $direction && [get_full_name $pin] ne "$copy/clk"} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
 }
 
 # The top's end of a path: the register or the port.

@@ -50,6 +50,20 @@ proc flat_read_libraries {} {
   puts "flat: $count Liberty files of corner [flat_setting FLAT_CORNER]"
 }
 
+# Partition pins that a path crosses, by direction. The clock pin is left
+# out, because it carries the tree and not data.
+proc boundary_pins {copies direction} {
+  set pins {}
+  foreach copy $copies {
+    foreach pin [get_pins $copy/*] {
+      if {[get_property $pin direction] eq $direction && [get_full_name $pin] ne "$copy/clk"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------

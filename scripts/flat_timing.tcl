@@ -4,20 +4,6 @@
 
 source [file join [file dirname [info script]] flat_open.tcl]
 
-# Partition pins that a path crosses, by direction. The clock pin is left
-# out, because it carries the tree and not data.
-proc boundary_pins {copies direction} {
-  set pins {}
-  foreach copy $copies {
-    foreach pin [get_pins $copy/*] {
-      if {[get_property $pin direction] eq $direction && [get_full_name $pin] ne "$copy/clk"} {
-        lappend pins $pin
-      }
-    }
-  }
-  return $pins
-}
-
 proc path_line {end} {
   format "%9.1f ps  %-10s %s -> %s" [get_property $end slack] \
     [get_name [get_property $end endpoint_clock]] \
