@@ -128,22 +128,85 @@ proc global_route {args} {
   global_route_once {*}$args
 }
 
-# With the unchanged cells held, the legalizer can find no site for a
-# buffer that the repair put far inside a blockage (wire8081 in run 119's
-# first ECO, over a partition). The legalisation is then repeated with every
-# cell free, and the cells that it moves are routed again as changed.
-rename detailed_placement detailed_placement_once
-proc detailed_placement {args} {
-  if {[catch {detailed_placement_once {*}$args} message]} {
-    set freed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-        incr freed
+# Legalisation holds every cell that the repair left as it was. Without
+# that, the legalizer moved cells by 3,953 um in all (11.8 um at most) in
+# run 122's ECO and by 10,000 um (21.1 um) in run 127's first round, and
+# the reroute then found another placement than the one extracted. With
+# the unchanged cells held, the legalizer can find no site for a buffer
+# that the repair put far inside a blockage (wire8081 in run 119's first
+# ECO, wire9138 in run 125). The held cells within ECO_FREE_RADIUS_UM of a
+# new or changed cell are then freed, and at last every cell.
+proc changed_instances {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]
+        || [dict get $::before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+proc free_held_near {held radius} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tile [expr {int($radius * $dbu)}]
+  set tiles [dict create]
+  foreach inst [changed_instances] {
+    lassign [$inst getLocation] x y
+    dict set tiles "[expr {$x / $tile}],[expr {$y / $tile}]" 1
+  }
+  set freed 0
+  foreach inst $held {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $tile}]
+    set row [expr {$y / $tile}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[$inst getPlacementStatus] eq "LOCKED"
+            && [dict exists $tiles "[expr {$column + $dx}],[expr {$row + $dy}]"]} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
       }
     }
-    puts "eco: legalisation failed with unchanged cells held ($message), repeated with $freed cells freed"
-    detailed_placement_once {*}$args
+  }
+  return $freed
+}
+
+rename detailed_placement detailed_placement_once
+proc detailed_placement {args} {
+  set held {}
+  if {$::env(ECO_HOLD_UNCHANGED)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before $name]
+          && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    puts "eco: [llength $held] unchanged cells held in place during legalisation"
+  }
+  if {[catch {detailed_placement_once {*}$args} message]} {
+    set freed [free_held_near $held $::env(ECO_FREE_RADIUS_UM)]
+    puts "eco: legalisation failed with unchanged cells held ($message), repeated with $freed cells within $::env(ECO_FREE_RADIUS_UM) um of a changed cell freed"
+    if {[catch {detailed_placement_once {*}$args} message]} {
+      set freed 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus PLACED
+          incr freed
+        }
+      }
+      puts "eco: legalisation failed again ($message), repeated with $freed cells freed"
+      detailed_placement_once {*}$args
+    }
+  }
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
