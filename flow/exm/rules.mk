@@ -322,7 +322,14 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco2.stamp
 # routed one and the ECO stage is left out, as in run 114, whose detailed
 # route alone took most of the session.
 TOP_ECO ?= 1
-TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP)/5_4_eco.odb)
+
+# The second ECO round stopped in run 128 on GRT-0703 (no routing segment
+# at a pin) in its repair's incremental global route on the first round's
+# database, so the finish takes the first round's database unless
+# TOP_ECO_ROUNDS is 2.
+TOP_ECO_ROUNDS ?= 1
+TOP_ECO_LAST := $(if $(filter 2,$(TOP_ECO_ROUNDS)),$(TOP)/5_4_eco.odb,$(TOP)/5_3_eco.odb)
+TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP_ECO_LAST))
 
 $(TOP)/finish.stamp: $(TOP_FINISH_INPUT) $(BANK)/finish.settings FORCE
 	$(call top_stamp,$(TOP_FINISH_INPUT) $(BANK)/finish.settings constraints/exm.func.sdc \
@@ -347,7 +354,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BANK)/6_final.gds
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
-top-eco: $(TOP)/5_4_eco.odb
+top-eco: $(TOP_ECO_LAST)
 top-finish: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds $(TOP_SIGNOFF_VIEWS)
 
