@@ -21,18 +21,9 @@ set target(chains)         4
 set target(way_macro)      fakeram_256x128
 set target(slvt_share)     35.0
 
-set failures 0
 set dbu 1000
 
-proc report {name ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $text"
-  } else {
-    puts "FAIL $name: $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc um {value} {
   global dbu

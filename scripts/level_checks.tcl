@@ -17,17 +17,7 @@ set target(copies)            4
 set target(bank_master)       exm_bank
 set target(result_master)     fakeram7_2048x39
 
-set failures 0
-
-proc report {name ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $text"
-  } else {
-    puts "FAIL $name: $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # Each database is opened in its own odb database, so that the four can be
 # read in one session.

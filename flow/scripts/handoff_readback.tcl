@@ -2,17 +2,7 @@
 # handoff_readback.tcl : written SDC read against the hand-off netlist
 # ============================================================================
 
-set failures 0
-
-proc readback_report {name ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $text"
-  } else {
-    puts "FAIL $name: $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] .. .. scripts check_report.tcl]
 
 set sdc  $::env(VIEW_SDC)
 set name sdc/[file tail $sdc]
@@ -43,7 +33,7 @@ if {[catch {
       lappend other $line
     }
   }
-  readback_report $name/link [expr {[llength $other] == 0}] \
+  report $name/link [expr {[llength $other] == 0}] \
     "[llength $boxes] physical cell masters as black boxes, [llength $other] other [lrange $other 0 2]"
 
   read_spef $::env(VIEW_SPEF)
@@ -56,7 +46,7 @@ if {[catch {
   set text [read $file]
   close $file
   set outside [regexp -all -inline -line {^\s*source\s.*$} $text]
-  readback_report $name/standalone [expr {[llength $outside] == 0}] \
+  report $name/standalone [expr {[llength $outside] == 0}] \
     "[llength $outside] commands that read another file [lrange $outside 0 2]"
 
   sta::redirect_string_begin
@@ -66,7 +56,7 @@ if {[catch {
   if {$failed} {
     lappend complaints $message
   }
-  readback_report $name/read [expr {[llength $complaints] == 0}] \
+  report $name/read [expr {[llength $complaints] == 0}] \
     "[llength $complaints] warnings or errors [lrange $complaints 0 2]"
 
   # --------------------------------------------------------------------------
@@ -80,12 +70,12 @@ if {[catch {
   close $file
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
-  readback_report $name/slack [expr {abs($setup - $setup_written) <= 0.05 && abs($hold - $hold_written) <= 0.05}] \
+  report $name/slack [expr {abs($setup - $setup_written) <= 0.05 && abs($hold - $hold_written) <= 0.05}] \
     [format "setup %.2f ps and hold %.2f ps, on the database %.2f ps and %.2f ps" \
       $setup $hold $setup_written $hold_written]
 
 } message]} {
-  readback_report $name/session 0 $message
+  report $name/session 0 $message
 }
 
 if {$failures} {
