@@ -42,7 +42,8 @@ R5   medium   With one feed point per bump the top's share of IR     0.4% in the
                                                                                                                             their strap, and the partition's
                                                                                                                             straps in pin pieces (passes); VDD
                                                                                                                             0.63% and VSS 0.86% in run 120; VDD
-                                                                                                                            0.52% and VSS 0.72% in run 122
+                                                                                                                            0.52% and VSS 0.72% in run 122; VDD
+                                                                                                                            0.57% and VSS 1.17% in run 128
 R6   high     After a core reset every partition gate closes, so the Each partition gate is enabled while the partition's   Four-state reset simulation
               registered partition reset falls when no edge reaches  reset is asserted and during a clearing sweep.         (make sim-reset); bench run
                                                                                                                             core_reset

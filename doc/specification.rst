@@ -501,6 +501,13 @@ gave 26,542 cells of its own, with the partitions as macros, and the planned
 size of the top is corrected to that count. The locked ceiling of 32,000
 cells still holds.
 
+The sizes of the closing databases correct the plan again. The partition
+maps to 12,033 cells at synthesis and holds 15,111 placed (run 013, rebuilt
+in run 126). The top maps to 22,148 cells of its own at synthesis and holds
+28,796 placed (run 128), so the block holds 89,240 placed cells in all,
+against about 96,000 planned, with 24 way macros and 3 result macros for
+6,144 entries.
+
 RTL freeze
 ==========
 
@@ -1251,9 +1258,25 @@ idle-power      activity read under the scope ``exm_tb``         ``activity/idle
 Results
 -------
 
-Run 122, the top's best routed database (RTL and SDC of commit 85604ce,
-clock gates at the leaves of the tree), gave the following own-check
-figures: flat setup -30.0 ps at SS and flat hold -10.5 ps at FF out of
+Run 128, the closing commit's top (placed in run 126 from an empty build
+folder, partition views with a slew limit at every input, the core reset's
+synchronizer clocked early, the ECO's unchanged cells held), gave the
+following own-check figures: flat setup -82.2 ps at SS into ``u_bank3``
+(``cmd_key[93]`` to ``key_b1[93]``) and flat hold -8.5 ps at FF out of
+``u_bank3`` (``res_rdata[21]`` to ``u_core.c_rdata[405]``), with setup out
+of the partitions +6.3 ps and hold into them +47.9 ps; skew at the port
+registers missed on eight of sixteen directions, up to 87.4 ps at SS out
+of ``u_bank3``, with the top's port registers spread from 399.1 to 516.3
+ps at SS; utilization 53.0% and 51.5%, SLVT 10.4%, 4.5% and 8.5%,
+channels 10.78 um, aspect 1.065; idle power 10.4% of load at TT and 13.4%
+at SS; scan shift through 4 and 21 chains (2,023 and 14,791 flops); the
+latency and reset traffic simulations pass on both final netlists. The
+boundary paths timed with the partition's views differ from flat timing by
+more than 10 ps on 34 of the listed paths (``make abstract-error``).
+Sign-off's static IR drop of the top read VDD 0.57% and VSS 1.17%.
+
+Run 122 (RTL and SDC of commit 85604ce, clock gates at the leaves of the
+tree) gave the following own-check figures: flat setup -30.0 ps at SS and flat hold -10.5 ps at FF out of
 ``u_bank3``, with setup across the partition boundary met (+39.5 ps into a
 partition, +43.1 ps out of one); skew at the port registers met on ten of
 sixteen directions and missed into and out of ``u_bank3`` (up to 76.6 ps
