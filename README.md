@@ -239,7 +239,7 @@ second fails. Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make` | both levels to GDS and the partition's hand-off views |
+| `make` | both levels to GDS, with the partition views that the top reads |
 | `make gds`, `make top-views` | the partition `exm_bank` to GDS, and the views of it that the top reads under `build/flow/exm/bank_views` |
 | `make views` | the hand-off views of both levels under `build/views` (after both sign-off runs), checked by `views-check`; `views-bad` shows the check failing |
 | `make signoff`, `signoff-bad` | the release run of both levels from an empty build folder (logs and summary under `build/release`), and its summary on stubbed steps |
