@@ -80,7 +80,7 @@ endef
 # the run and commit and the sources' sha256.
 define view_level
 $(VIEW_WORK)/$(1)/sources.stamp: FORCE
-	@mkdir -p $$(@D)/logs
+	@mkdir -p $$(@D)/logs $(VIEWS)/$(1)
 	@{ echo 'run $(view_run.$(1)), commit $(VIEW_COMMIT)'; \
 	   sha256sum $(view_flow.$(1))/6_final.odb $(view_flow.$(1))/6_final.v \
 	     $(view_flow.$(1))/6_final.gds $(view_flow.$(1))/stage.env \
