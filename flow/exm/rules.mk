@@ -55,7 +55,8 @@ BANK_VIEW_SOURCE ?= $(BANK)/6_final.odb
 BANK_VIEW_SPEF   ?= $(BANK)/reports/6_final.spef
 
 VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
-               $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/view_constraints.tcl $(SCRIPTS)/open.tcl \
+               $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/view_constraints.tcl $(SCRIPTS)/view_ocv.tcl \
+               $(SCRIPTS)/open.tcl \
                $(SCRIPTS)/split_power_pins.py constraints/exm_bank.func.sdc
 
 # The abstract gives each M6 supply strap in pieces of two of the
@@ -65,16 +66,22 @@ VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
 POWER_PIN_PIECE := 5.4
 
 $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
-	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS))
+	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=$(VIEW_OCV))
 
 # One openroad session per corner. The inputs take half the kit's slew
 # limit, at which their setup constraints are characterised.
 VIEW_INPUT_SLEW_PS := 160
 
+# VIEW_OCV=1 writes the partition's OCV derates into the views' setup and
+# hold constraints. The top's committed results come from views without
+# them, so the default stays 0 until the top is rebuilt.
+VIEW_OCV ?= 0
+
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
 	set -a && . $(BANK)/stage.env && set +a && \
-	  env VIEW_CORNER=$(1) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
+	  env VIEW_CORNER=$(1) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=$(VIEW_OCV) \
+	  BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
 	  BANK_VIEW_SPEF=$(BANK_VIEW_SPEF) BANK_VIEWS=$(TOP_VIEWS) \
 	  /usr/bin/time -f 'bank view $(1): %e s elapsed, %M KB peak' \
 	  $(OPENROAD) $(SCRIPTS)/top_abstract.tcl 2>&1 | tee $(TOP)/logs/0_bank_view_$(1).log

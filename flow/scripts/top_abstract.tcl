@@ -3,6 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] view_constraints.tcl]
+source [file join [file dirname [info script]] view_ocv.tcl]
 
 set corner $::env(VIEW_CORNER)
 # The typical view, which sign-off reads for power, takes the TT twin of
@@ -112,21 +114,52 @@ set views $::env(BANK_VIEWS)
 file mkdir $views
 set design $::env(DESIGN_NAME)
 
+# With VIEW_OCV=1 each constraint takes the partition's derated figure
+# (view_ocv.tcl). The top reads the slow view for setup and the fast one for
+# hold, and a view has one clock-to-output table for both, so the fast view
+# takes the earliest arrival there. The top's own derate covers that arc,
+# which is a delay arc, so the table itself stays underated.
+set ocv [expr {[info exists ::env(VIEW_OCV)] ? $::env(VIEW_OCV) : 0}]
+if {$ocv ni {0 1}} {
+  error "abstract: VIEW_OCV is '$ocv', not 0 or 1"
+}
+
 # The mean latency to the registers, which the top's tree must lead the
 # partition's clock pin by.
-set latency_sum 0.0
-set latency_count 0
-foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
-  set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
-  incr latency_count
+proc write_mean_latency {path corner} {
+  set latency_sum 0.0
+  set latency_count 0
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks clk]] {
+    set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
+    incr latency_count
+  }
+  set latency [open $path w]
+  puts $latency [format "%s %.1f" $corner [expr {$latency_sum / $latency_count}]]
+  close $latency
 }
-set latency [open $views/${design}_$corner.latency w]
-puts $latency [format "%s %.1f" $corner [expr {$latency_sum / $latency_count}]]
-close $latency
+
+# A full timing update with the derates ahead of write_timing_model leaves
+# the late-derated clock latency in the model's clock-to-output tables
+# (6.9 ps at FF on res_bucket[0] in run 140) while their data part is
+# underated. With VIEW_OCV=1 the latency is therefore measured after the
+# model is written.
+set latency_file $views/${design}_$corner.latency
+if {!$ocv} {
+  write_mean_latency $latency_file $corner
+}
 
 set hold_model $views/${design}_$corner.hold.lib
 if {$pass eq "hold"} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $hold_model
+  if {$ocv} {
+    model_context
+    set derated [input_check_figures min]
+    unset_timing_derate
+    set underated [input_check_figures min]
+    lassign [derate_constraints [read_lines $hold_model] min $derated $underated] lines moved worst
+    write_lines $hold_model $lines
+    puts [format "abstract: %d hold constraints moved to the derated figure, by up to %.2f ps" $moved $worst]
+  }
   puts "abstract: wrote the $corner hold model of $design"
   exit
 }
@@ -137,7 +170,24 @@ if {![file exists $hold_model]} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
-source [file join [file dirname [info script]] view_constraints.tcl]
+if {$ocv} {
+  write_mean_latency $latency_file $corner
+  model_context
+  set derated [input_check_figures max]
+  unset_timing_derate
+  set underated [input_check_figures max]
+  set lines [read_lines $views/${design}_$corner.lib]
+  lassign [derate_constraints $lines max $derated $underated] lines moved worst
+  puts [format "abstract: %d setup constraints moved to the derated figure, by up to %.2f ps" $moved $worst]
+  set mark "setup and hold constraints carry the partition's derates"
+  if {$corner eq "fast"} {
+    lassign [earliest_outputs $lines [output_arrivals min] [output_arrivals max]] lines moved
+    puts "abstract: $moved clock-to-output tables moved to the earliest arrival"
+    append mark ", clock-to-output the earliest arrival"
+  }
+  write_lines $views/${design}_$corner.lib [mark_view $lines $mark]
+}
+
 lassign [take_hold_constraints [read_lines $views/${design}_$corner.lib] [read_lines $hold_model]] lines taken
 set model [open $views/${design}_$corner.lib w]
 puts $model [join $lines "\n"]
