@@ -108,7 +108,8 @@ $(VIEWS)/$(1)/$(1)_$(corner).spef: $(VIEW_WORK)/$(1)/sources.stamp
 )
 
 # One openroad session per corner, three at a time, through the partition's
-# own view script. The LEF comes with the slow view.
+# own view script. The LEF comes with the slow view. The hand-off views stay
+# without the top flow's VIEW_OCV, whatever the command line sets.
 $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib \
   $(VIEWS)/$(1)/$(1)_$(corner).latency) &: $(VIEW_WORK)/$(1)/sources.stamp \
   $(view_bank_lib.$(1).SS) $(view_bank_lib.$(1).TT) $(view_bank_lib.$(1).FF)
@@ -123,7 +124,8 @@ $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(cor
 	      TT) SLOW_LIB_FILES="$$(call view_libs,$(1),SLOW,TT)" ;; \
 	      FF) FAST_LIB_FILES="$$(call view_libs,$(1),FAST,FF)" ;; \
 	    esac; \
-	    env VIEW_CORNER=$$$$name VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) BANK_VIEW_SOURCE=$(view_flow.$(1))/6_final.odb \
+	    env VIEW_CORNER=$$$$name VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=0 \
+	      BANK_VIEW_SOURCE=$(view_flow.$(1))/6_final.odb \
 	      BANK_VIEW_SPEF=$(view_signoff.$(1))/parasitics/$$$$corner.spef \
 	      BANK_VIEWS=$(VIEW_WORK)/$(1)/liberty \
 	      /usr/bin/time -f "views $(1) $$$$corner: %e s elapsed, %M KB peak" \
@@ -350,3 +352,59 @@ abstract-error-bad:
 
 view-merge-check:
 	tclsh scripts/view_merge_check.tcl tests/cases/view_merge.lib
+
+# ----------------------------------------------------------------------------
+# OCV in the partition views
+# ----------------------------------------------------------------------------
+
+# The slow and fast views of the top's flow against the partition's own
+# derated timing, on about twenty pins of each kind. Only views written with
+# VIEW_OCV=1 can pass.
+VIEW_OCV_CHECK    ?= build/checks/view_ocv
+VIEW_OCV_VIEWS    ?= $(TOP_VIEWS)
+VIEW_OCV_BOUND_PS ?= 0.5
+
+view_ocv_env = VIEW_CORNER=$(1) VIEW_CHECK_LIB=$(2) VIEW_OCV_BOUND_PS=$(VIEW_OCV_BOUND_PS) \
+  VIEW_CHECK_PINS=20 VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) \
+  VIEW_CHECK_NETLIST=$(BANK)/6_final.v VIEW_CHECK_SPEF=$(BANK_VIEW_SPEF) \
+  VIEW_CHECK_SDC=constraints/exm_bank.func.sdc VIEW_CHECK_TOP_SDC=constraints/exm.func.sdc
+
+.PHONY: view-ocv-check view-ocv-check-bad
+
+view-ocv-check:
+	mkdir -p $(VIEW_OCV_CHECK)
+	status=0; pids=""; \
+	for corner in slow fast; do \
+	  ( set -a && . $(BANK)/stage.env && set +a && \
+	    env $(call view_ocv_env,$$corner,$(VIEW_OCV_VIEWS)/exm_bank_$$corner.lib) \
+	    $(VIEW_STA) scripts/view_ocv_check.tcl > $(VIEW_OCV_CHECK)/$$corner.log 2>&1 ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do \
+	  grep -hE "^(PASS|FAIL|INFO|VIEW)" $(VIEW_OCV_CHECK)/$$corner.log \
+	    || { echo "FAIL $(VIEW_OCV_CHECK)/$$corner.log has no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# The fast view written without the derates must fail on its figures, also
+# when it is marked as written with them.
+VIEW_OCV_BAD := $(VIEW_OCV_CHECK)/bad
+
+view-ocv-check-bad:
+	rm -rf $(VIEW_OCV_BAD) && mkdir -p $(VIEW_OCV_BAD)
+	set -a && . $(BANK)/stage.env && set +a && \
+	  env VIEW_CORNER=fast VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=0 \
+	  BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEW_SPEF=$(BANK_VIEW_SPEF) BANK_VIEWS=$(VIEW_OCV_BAD) \
+	  $(VIEW_OPENROAD) $(SCRIPTS)/top_abstract.tcl > $(VIEW_OCV_BAD)/view.log 2>&1
+	sed 's/^\(  comment *: \)"";/\1"VIEW_OCV 1: forged";/' $(VIEW_OCV_BAD)/exm_bank_fast.lib > $(VIEW_OCV_BAD)/forged.lib
+	grep -q '"VIEW_OCV 1: forged"' $(VIEW_OCV_BAD)/forged.lib
+	set -a && . $(BANK)/stage.env && set +a && \
+	  env $(call view_ocv_env,fast,$(VIEW_OCV_BAD)/forged.lib) \
+	  $(VIEW_STA) scripts/view_ocv_check.tcl > $(VIEW_OCV_BAD)/check.log 2>&1 \
+	  && { echo "view_ocv_check passed a view without the derates"; exit 1; } || true
+	grep -q "^PASS view_ocv/marked" $(VIEW_OCV_BAD)/check.log
+	grep -q "^FAIL view_ocv/input_hold" $(VIEW_OCV_BAD)/check.log
+	grep -q "^VIEW OCV CHECK FAIL" $(VIEW_OCV_BAD)/check.log
+	grep -hE "^FAIL" $(VIEW_OCV_BAD)/check.log
+	@echo "VIEW OCV CHECK BAD PASS: the check fails on a view without the derates"
