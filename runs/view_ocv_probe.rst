@@ -83,8 +83,10 @@ its library comment. The fast view took 77 s with ``VIEW_OCV=1``, against
 28 s without, on one thread.
 
 The setting is 0 by default in ``flow/exm/rules.mk`` and is part of the
-views' stamp. With 0 the slow, typical and fast views, the LEF and the
-latency files of run 140 came out byte for byte as before. The hand-off
+views' stamp. Through make, going from ``VIEW_OCV=1`` to 0 wrote the fast
+view again and a second call with 0 did not. With 0 the slow, typical and
+fast views, the LEF and the latency files of run 140 came out byte for
+byte as before. The hand-off
 views of ``make views`` keep ``VIEW_OCV=0``.
 
 4. Check

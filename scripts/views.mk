@@ -25,7 +25,7 @@ VIEW_STA      := sta -no_splash -threads 1 -exit
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
-VIEW_SCRIPTS := $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/handoff_sdc.tcl \
+VIEW_SCRIPTS := $(SCRIPTS)/top_abstract.tcl $(SCRIPTS)/view_ocv.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/handoff_sdc.tcl \
                 $(SCRIPTS)/handoff_readback.tcl $(SCRIPTS)/split_power_pins.py scripts/check_report.tcl
 
 # ----------------------------------------------------------------------------
