@@ -138,6 +138,12 @@ fast        clock-to-output   no    -7.60 to -6.74        +6.80 to +8.46
             max
 =========== ================= ===== ===================== =====================
 
+One further run of the check over every pin (318 inputs and 164 outputs,
+``VIEW_CHECK_PINS=400``, so its sample line failed on the count) read
+0.00 ps on every bound kind of both views with ``VIEW_OCV=1``. The sides
+that are not bound read +11.35 to +15.21 ps (slow, earliest output) and
++6.45 to +8.68 ps (fast, latest output) there.
+
 The hold into ``cmd_key[56]`` at FF, which the abstract check of run 136
 read 12.4 ps better with the views than flat, is the same here::
 
@@ -158,12 +164,13 @@ arrival plus that same latency.
   flat timing were not run on them. The top's committed results still come
   from views without the derates.
 - One clock-to-output table serves both checks, so with ``VIEW_OCV=1`` the
-  slow view reads hold at SS out of the partitions 12.3 to 14.5 ps
-  optimistic, and the fast view reads setup at FF out of them 6.8 to
-  8.5 ps optimistic, where it was pessimistic before.
+  slow view reads hold at SS out of the partitions 11.4 to 15.2 ps
+  optimistic, and the fast view reads setup at FF out of them 6.5 to
+  8.7 ps optimistic, where it was pessimistic before (every output).
 - The clock-to-output arcs rely on the top's global derate of 0.95 and
-  1.05. An output launched by a way macro would need 0.90 and 1.10; none
-  of the sampled outputs is, and the other outputs were not checked.
+  1.05. An output launched by a way macro would need 0.90 and 1.10. No
+  output of run 140's partition shows it, but the views do not guard
+  against one.
 - The check computes its figures from the same path quantities (data
   arrival, capture latency, library margin) as the view session. It differs
   in tool, design source and Liberty reader, so an error in that
