@@ -7,10 +7,12 @@ TOP_CONFIG := flow/exm/config.mk
 TOP_VIEWS  := $(TOP)/bank_views
 
 # Thread counts of the top's stages. Results repeat exactly only at the
-# same count, and run 122 was placed on 8 threads and routed on 12.
+# same count: run 122 was placed on 8 threads and routed on 12, and the ECO
+# rounds of runs 141 and 144 ran on 6.
 TOP_PLACE_CORES ?= 8
 TOP_ROUTE_CORES ?= 12
-top_cores = $(if $(filter 1_% 2_% 3_%,$(1)),$(TOP_PLACE_CORES),$(TOP_ROUTE_CORES))
+TOP_ECO_CORES   ?= 6
+top_cores = $(if $(filter 1_% 2_% 3_%,$(1)),$(TOP_PLACE_CORES),$(if $(filter 5_3_% 5_4_%,$(1)),$(TOP_ECO_CORES),$(TOP_ROUTE_CORES)))
 
 ORFS_TOP := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
@@ -295,9 +297,16 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # partial reroute of changed nets met over a million violations in its
 # first iteration, against 20,127 for the full route, and was stopped. The
 # full route converged in 12 iterations there, so 30 bound the stage's time.
+# The reroute follows the guides of the repair's incremental global route
+# (ECO_GUIDES=keep), so that every unchanged net keeps its old path. The
+# same repair ended at +30.7 ps of setup and +10.1 ps of hold on its
+# estimate in runs 136 and 141. On a new global route (run 136) the
+# extraction after the reroute read +0.8 ps, -16.1 ps and 60 slew misses,
+# on the kept guides (run 141) -4.5 ps, -9.1 ps and 3, converging in 16
+# iterations.
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all ECO_GUIDES=new DETAILED_ROUTE_ITERATIONS=30 \
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all ECO_GUIDES=keep DETAILED_ROUTE_ITERATIONS=30 \
   ECO_HOLD_UNCHANGED=1 ECO_FREE_RADIUS_UM=10
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp

@@ -154,11 +154,11 @@ proc changed_instances {} {
   return $changed
 }
 
-proc free_held_near {held radius} {
+proc free_held_near {held centres radius} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set tile [expr {int($radius * $dbu)}]
   set tiles [dict create]
-  foreach inst [changed_instances] {
+  foreach inst $centres {
     lassign [$inst getLocation] x y
     dict set tiles "[expr {$x / $tile}],[expr {$y / $tile}]" 1
   }
@@ -180,6 +180,25 @@ proc free_held_near {held radius} {
   return $freed
 }
 
+# The instances that a failed legalisation names in its JSON report.
+proc legalisation_failures {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set block [ord::get_db_block]
+  set failed [dict create]
+  foreach {match name} [regexp -all -inline {"name"\s*:\s*"([^"]*)"} $text] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set failed $name $inst
+    }
+  }
+  return [dict values $failed]
+}
+
 # With ECO_REROUTE=changed, eco.tcl locks the unchanged cells itself
 # before it calls the legalizer. In runs 125 and 130 this wrapper then
 # found no placed cell to hold, could not free any near the new cells when
@@ -188,6 +207,9 @@ proc free_held_near {held radius} {
 # eco.tcl's locked cells back first and holds them by its own rule.
 rename detailed_placement detailed_placement_once
 proc detailed_placement {args} {
+  if {$::off_block_rounds > 0} {
+    move_new_cells_off_blocks
+  }
   if {[info exists ::locked]} {
     foreach inst $::locked {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -207,20 +229,38 @@ proc detailed_placement {args} {
     }
     puts "eco: [llength $held] unchanged cells held in place during legalisation"
   }
-  if {[catch {detailed_placement_once {*}$args} message]} {
-    set freed [free_held_near $held $::env(ECO_FREE_RADIUS_UM)]
-    puts "eco: legalisation failed with unchanged cells held ($message), repeated with $freed cells within $::env(ECO_FREE_RADIUS_UM) um of a changed cell freed"
-    if {[catch {detailed_placement_once {*}$args} message]} {
-      set freed 0
-      foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-          $inst setPlacementStatus PLACED
-          incr freed
-        }
-      }
-      puts "eco: legalisation failed again ($message), repeated with $freed cells freed"
-      detailed_placement_once {*}$args
+  # With ECO_FREE_FAILED=1 a failed legalisation first frees the held
+  # cells near the cells that it could not place, which its report names:
+  # in runs 141, 144 and 145 these were a few repair buffers in the 3.7 um
+  # rows beside the result macros, and freeing the cells near every change
+  # freed 13,210 to 24,996 of about 29,000 (2,605 near the failed ones).
+  set radius $::env(ECO_FREE_RADIUS_UM)
+  set report [file join $::env(REPORTS) ${::stage}_legalisation.json]
+  file delete -force $report
+  set placed [expr {![catch {detailed_placement_once -report_file_name $report {*}$args} message]}]
+  if {!$placed && [info exists ::env(ECO_FREE_FAILED)] && $::env(ECO_FREE_FAILED)} {
+    set failed [legalisation_failures $report]
+    set freed [free_held_near $held $failed $radius]
+    puts "eco: legalisation failed with unchanged cells held ($message) on [llength $failed] cells, repeated with $freed cells within $radius um of them freed"
+    if {[llength $failed]} {
+      set placed [expr {![catch {detailed_placement_once {*}$args} message]}]
     }
+  }
+  if {!$placed} {
+    set freed [free_held_near $held [changed_instances] $radius]
+    puts "eco: legalisation failed with unchanged cells held ($message), repeated with $freed more cells within $radius um of a changed cell freed"
+    set placed [expr {![catch {detailed_placement_once {*}$args} message]}]
+  }
+  if {!$placed} {
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+    puts "eco: legalisation failed again ($message), repeated with $freed cells freed"
+    detailed_placement_once {*}$args
   }
   foreach inst $held {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -308,11 +348,124 @@ proc repair_timing {args} {
   unset_clock_uncertainty -hold $pins
 }
 
+# Buffers on legal ground: repair_design places its wire buffers along the
+# net's Steiner tree, and on nets that cross a result macro or the plain
+# channel between two partitions some land where no row is. In run 136's
+# first round eleven of them (wire*, load_slew*) found no site with the
+# unchanged cells held, the legalizer then freed 24,996 cells, and the
+# partition inputs that they drive stayed up to 549 ps slow after the
+# reroute. Each new cell off the rows or on a block's halo moves to the
+# nearest row spot clear of every block and halo, and repair_design runs
+# again on the moved buffers' nets, at most ECO_OFF_BLOCK_ROUNDS times.
+set ::off_block_rounds [expr {[info exists ::env(ECO_OFF_BLOCK_ROUNDS)] ? $::env(ECO_OFF_BLOCK_ROUNDS) : 0}]
+
+proc block_boxes {} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::env(MACRO_HALO) + 0.1) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+proc row_boxes {} {
+  set boxes {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc overlaps_block {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_a_row {rows x y w} {
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    if {$y >= $ry0 && $y < $ry1 && $x >= $rx0 && $x + $w <= $rx1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_new_cells_off_blocks {} {
+  set block [ord::get_db_block]
+  set blocks [block_boxes]
+  set rows [row_boxes]
+  set moved 0
+  set stuck 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $::before [$inst getName]] || [$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set w [$master getWidth]
+    set h [$master getHeight]
+    if {![overlaps_block $blocks $x $y [expr {$x + $w}] [expr {$y + $h}]]
+        && [on_a_row $rows $x $y $w]} {
+      continue
+    }
+    set best ""
+    foreach row $rows {
+      lassign $row rx0 ry0 rx1 ry1
+      if {abs($ry0 - $y) > 200 * $h} {
+        continue
+      }
+      set spots [list [expr {min(max($x, $rx0), $rx1 - $w)}]]
+      foreach box $blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$ry0 < $by1 && $ry0 + $h > $by0} {
+          lappend spots [expr {$bx0 - $w}] $bx1
+        }
+      }
+      foreach nx $spots {
+        if {$nx < $rx0 || $nx + $w > $rx1
+            || [overlaps_block $blocks $nx $ry0 [expr {$nx + $w}] [expr {$ry0 + $h}]]} {
+          continue
+        }
+        set distance [expr {abs($nx - $x) + abs($ry0 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $nx $ry0]
+        }
+      }
+    }
+    if {$best eq ""} {
+      incr stuck
+      continue
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  puts "eco: $moved new cells moved to the nearest free row spot, $stuck with none found"
+  return $moved
+}
+
 rename repair_design repair_design_without_margin
 proc repair_design {args} {
   estimate_parasitics -placement
   reread_extraction
   repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN) {*}$args
+  for {set round 1} {$round <= $::off_block_rounds} {incr round} {
+    if {![move_new_cells_off_blocks]} {
+      break
+    }
+    repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN) {*}$args
+  }
 }
 
 source [file join [file dirname [info script]] eco.tcl]
