@@ -138,11 +138,19 @@ Open, each listed in `signoff/pending` with its figure:
 - The abstract's error: 29 of 47 boundary paths over 10 ps; the setup
   constraints are pessimistic as designed except at pins over the 160 ps
   limit, and hold into and out of the partitions reads 11 to 13 ps better
-  with the views (run 136). That is about 5% of the partition's clock
-  latency at FF (147.6 ps) and its first stages. `write_timing_model`
-  writes the same view with and without the SDC's OCV derates (a probe on
-  run 136's partition), so the views leave out the 5% OCV inside the
-  partition that flat timing applies. No fix is built.
+  with the views (run 136). `write_timing_model` sets the SDC's OCV
+  derates aside, so the views' setup and hold constraints carry none, and
+  the view session's derated timing ahead of the model leaves the
+  late-derated clock latency in its clock-to-output tables, which the fast
+  view gives at the latest arrival (record "OCV derates in the partition
+  views"). `VIEW_OCV=1` moves each constraint to the partition's own
+  derated figure and gives the fast view the earliest arrival; `make
+  view-ocv-check` reads 0.00 ps of error on every figure that each view
+  serves, on run 140's partition, and fails on a view written without the
+  derates (`view-ocv-check-bad`). It stays off until the top is rebuilt on
+  such views, and with it hold at SS out of the partitions reads 11.4 to
+  15.2 ps optimistic from the slow view, which has one clock-to-output
+  table for both checks.
 - Run 136, the closing flow's release run, went on from stage outputs
   that `make gds` and a first `make signoff` had built from an empty build
   folder on commits `d046f17` to `6a81bdc`, whose stage inputs equal those
