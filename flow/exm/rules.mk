@@ -327,9 +327,11 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 # cell beyond 10 um of a change, still left the router with 1,689,092
 # violations in its first iteration on run 136, and with 515,756 once the
 # kept wires had no guides (run 137). The round therefore routes as the
-# first does, with smaller margins, and the registers that capture
-# partition outputs get the hold margin that flat timing asks for.
-TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=new SETUP_MARGIN=10 HOLD_MARGIN=5 \
+# first does, on the kept guides, with a setup margin of 10 ps, and the
+# registers that capture partition outputs get the hold margin that flat
+# timing asks for. On run 141's database (-4.5 ps, -9.1 ps, 3 slew or
+# capacitance misses) it gave +13.2 ps, +6.5 ps and 17 (run 144).
+TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=10 \
   ECO_BOUNDARY_HOLD_PS=20
 
 $(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE
@@ -348,9 +350,10 @@ TOP_ECO ?= 1
 
 # The second ECO round stopped in run 128 on GRT-0703 (no routing segment
 # at a pin) in its repair's incremental global route on the first round's
-# database, and ran through in run 134 without gain. The finish takes the
-# first round's database unless TOP_ECO_ROUNDS is 2.
-TOP_ECO_ROUNDS ?= 1
+# database, and ran through in run 134 without gain on a new global route.
+# On the kept guides it closes setup and hold (run 144), and the finish
+# takes its database unless TOP_ECO_ROUNDS is 1.
+TOP_ECO_ROUNDS ?= 2
 TOP_ECO_LAST := $(if $(filter 2,$(TOP_ECO_ROUNDS)),$(TOP)/5_4_eco.odb,$(TOP)/5_3_eco.odb)
 TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP_ECO_LAST))
 
