@@ -2,17 +2,7 @@
 # view_ocv_check.tcl : partition view against its own derated timing
 # ============================================================================
 
-set failures 0
-
-proc report_result {name ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $name: $text"
-  } else {
-    puts "FAIL $name: $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -224,7 +214,7 @@ foreach key [array names view_table *,rise] {
 }
 set input_sample  [sample $inputs $count {cmd_key[56]}]
 set output_sample [sample $outputs $count {res_rdata[13]}]
-report_result view_ocv/sample [expr {[llength $input_sample] >= $count && [llength $output_sample] >= $count}] \
+report view_ocv/sample [expr {[llength $input_sample] >= $count && [llength $output_sample] >= $count}] \
   "[llength $input_sample] of [llength $inputs] inputs, [llength $output_sample] of [llength $outputs] outputs"
 
 # ----------------------------------------------------------------------------
@@ -295,7 +285,7 @@ foreach pin $input_sample {
 
 # The slow view serves setup at the top and the fast one hold, so only the
 # clock-to-output side of the view's own check is bound.
-report_result view_ocv/marked $marked "the view [expr {$marked ? "is" : "is not"}] marked as written with VIEW_OCV=1"
+report view_ocv/marked $marked "the view [expr {$marked ? "is" : "is not"}] marked as written with VIEW_OCV=1"
 foreach kind {input_setup input_hold clock_out_max clock_out_min} {
   lassign $worst($kind) high low at
   set text [format "%s optimism %.2f to %.2f ps, worst at %s" $kind $low $high $at]
@@ -303,7 +293,7 @@ foreach kind {input_setup input_hold clock_out_max clock_out_min} {
     puts "INFO view_ocv/$kind: $text, not bound in the $corner view"
     continue
   }
-  report_result view_ocv/$kind [expr {$high <= $bound && $low >= -$bound}] "$text (bound $bound ps either way)"
+  report view_ocv/$kind [expr {$high <= $bound && $low >= -$bound}] "$text (bound $bound ps either way)"
 }
 
 } message]
