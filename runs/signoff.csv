@@ -25,12 +25,12 @@ exm,exact_hit_cycles_spread,0
 exm,exact_hit_cycles_worst,11
 exm,excepted_endpoints,258
 exm,exceptions,16
-exm,hold_slack_ns,-0.016132
+exm,hold_slack_ns,0.007494
 exm,max_delays_ns,10.941
 exm,multicycles,3
 exm,period_ns,0.941
 exm,power_mw,268.88
-exm,setup_slack_ns,0.000799
+exm,setup_slack_ns,0.013233
 exm,synth_cells,22148
 exm,timed_endpoints,31196
 exm,wire_length_um,505488

@@ -23,7 +23,7 @@ RELEASE_DRY := $(filter 1,$(SIGNOFF_DRY))
 RELEASE_DIR ?= $(if $(RELEASE_DRY),build/release-dry,build/release)
 
 RELEASE_THREADS := NUM_CORES=$(NUM_CORES) TOP_PLACE_CORES=$(TOP_PLACE_CORES) \
-                   TOP_ROUTE_CORES=$(TOP_ROUTE_CORES)
+                   TOP_ROUTE_CORES=$(TOP_ROUTE_CORES) TOP_ECO_CORES=$(TOP_ECO_CORES)
 
 # -S takes back the -k of the step runner, so that a build stops at its
 # first failed stage.

@@ -10,10 +10,10 @@ lock logic, inserts, consume, aging, counters, the register ring and the
 translation results. It is built in ASAP7 at 1.0625 GHz (941 ps) from
 SystemVerilog to GDS on both levels.
 
-<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, runs 133 and 136" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
+<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 144" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The left picture shows the routed top of runs 133 and 136 (the same
-DEF), drawn by `make floorplan-image` from its final DEF: the four partitions `u_bank0` to
+The left picture shows the routed top of run 144, drawn by `make
+floorplan-image` from its final DEF: the four partitions `u_bank0` to
 `u_bank3` with their way macros, the three result macros on the spine, the
 spine's standard cells coloured by kind with fillers and taps left out, and
 the pin groups on the north and south edges. The right one is the routed
@@ -26,43 +26,50 @@ both levels and judged them: the partition `exm_bank` is signed off
 (SIGNOFF OPEN, setup -46.9 ps at SS on 3 endpoints and 53 slew pins open).
 Its databases are those of runs 126 and 128, byte for byte in every figure.
 
-The closing commit builds a better top that is still **not signed off**.
-Its partition views bound each input's setup constraint at the slew limit,
-now 160 ps, and its tree stage moves the buffers above the leaves to their
-loads (commit `5134e94`). Run 136 is the closing flow's release run: `make`
-built both levels from an empty build folder on a new build machine, and
-`make signoff` (commit `1220007`, whose flow the closing commit keeps) took
-them through both sign-off runs, the own checks and the hand-off views.
-Every stage came out as run 133 had built it. The top meets setup at every
-corner (+0.8 ps at SS) and in flat timing across both levels (+3.3 ps,
-every boundary path passing), and misses the skew at the port registers
-on four of sixteen directions, against eight. Its sign-off run gives
-SIGNOFF OPEN with hold (-16.1 ps at FF on 13 endpoints), slew (60 pins,
-worst 548.8 ps against 160 ps at a partition input) and clock slew at TT
-(78.4 ps on 4 pins) open. Each open item is listed in `signoff/pending`
-with its figure and cause.
+The closing commit builds a top that is still **not signed off**, with
+one check class open where run 136 had three. Its ECO reroutes every net
+on the guides of the repair's incremental global route, in two rounds
+(commits `d0f127e`, `afb16e1`). Run 144 is its release run: `make` rebuilt
+both levels from an empty build folder on a new build machine up to the
+top's detailed route (run 140, equal to run 136 in every stage), the two
+ECO rounds ran as runs 141 and 144, and `make signoff` (commit `afb16e1`)
+took them through both sign-off runs, the own checks and the hand-off
+views. The top meets setup and hold at every corner in its sign-off run,
+and its register clock pins stay under 60 ps at TT. Its sign-off run
+gives SIGNOFF FAIL only because two pending rows (hold and clock slew)
+had nothing left to cover, and because its hold figure left the record;
+with those rows removed, a run of the slack, clock and electrical checks
+with `--record` passed slack and clocks and left electrical open
+(SIGNOFF PARTIAL), and the whole run was not repeated. Slew
+stays open on 17 pins, the worst 739.7 ps against 160 ps at a partition
+input, on nets through the narrow rows beside the result macros. Flat
+timing misses setup by 66.9 ps behind one of those pins and hold by 4.3
+ps in shift mode at input ports, and the skew at the port registers
+across the levels, an own check, got worse: missed on 15 of 16
+directions, up to 98.0 ps, against 4 in run 136. Each open item is listed
+in `signoff/pending` with its figure and cause.
 
 ## Targets
 
 The release column comes from run 129 on commit `2361101`, and the closing
-column from run 136, the release run of the closing flow on commit
-`1220007`, whose figures equal run 133's (records "Runs 136 to 139", "Runs
-129 to 135" and "Runs 125 to 128" under `runs/`).
+column from run 144, the release run of the closing flow on commit
+`afb16e1` (records "Runs 140 to 147", "Runs 136 to 139", "Runs 129 to 135"
+and "Runs 125 to 128" under `runs/`).
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in both columns (runs 013 and 126, byte for byte but
-for the GDS's date).
+partition is the same in both columns (runs 013, 126 and 140, byte for
+byte but for the GDS's date).
 
-| Target | Specification | Release 1.0, run 129 | Closing commit, run 136 |
+| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +0.8 ps |
-| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top -16.1 ps at FF on 13 endpoints, -8.7 ps at SS (missed) |
-| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup +3.3 ps; hold -16.1 ps inside the top (missed); every boundary path met |
-| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 4 of 16, all at SS, up to 71.1 ps |
-| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 60 pins over, worst 548.8 ps against 160 ps at a partition input (missed) |
-| Clock slew at TT | at most 60 ps | met | 78.4 ps on 4 pins (missed) |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps |
+| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps |
+| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) |
+| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) |
+| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) |
+| Clock slew at TT | at most 60 ps | met | met (at most 60 ps) |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
@@ -71,16 +78,16 @@ for the GDS's date).
 | Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release |
 | Gate-level simulation | every run from every start | every run of both netlists | every run of both netlists |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,044 placed |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed |
 | Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release |
 | Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release |
 | SLVT share | at most 35% | partition 10.4%, top 4.5%, all 8.5% | top 4.4%, all 8.4% |
-| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.77% |
+| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.78% |
 | Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 136's netlists |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists |
 | Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists |
-| Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw, and on a second draw on run 133's same layout |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top SIGNOFF OPEN (slack, clocks, electrical) |
+| Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record |
 
 ## Closed and open
 
@@ -122,23 +129,48 @@ Changes after the release, with what they gave (record "Runs 129 to 135"):
 - The top's four surviving mutants are proved equal to the design in
   harnesses (`make mutant-proofs`, in CI).
 
+Changes of the closing commit, with what they gave (record "Runs 140 to
+147"):
+
+- The ECO reroutes every net on the guides of the repair's incremental
+  global route instead of a new global route. From the same first repair
+  (+30.7 ps of setup and +10.1 ps of hold on its estimate) the extraction
+  after the reroute read -4.5 ps, -9.1 ps and 3 slew misses (run 141)
+  instead of +0.8 ps, -16.1 ps and 60 (run 136).
+- A second ECO round on the kept guides, with margins of 10 ps, is on by
+  default: it closed setup and hold (+13.2 ps and +6.5 ps on its
+  extraction) and left 17 slew misses (run 144). A third round moved
+  setup to -128.3 ps (run 147) and is not in the flow.
+- Two ECO steps stay off by default: `ECO_FREE_FAILED=1` frees only the
+  held cells near the cells that a failed legalisation names (2,605
+  instead of 24,996 cells; run 146 read -15.3 ps and -14.9 ps after its
+  reroute, worse than run 141), and `ECO_OFF_BLOCK_ROUNDS` moves repair
+  buffers that land on a macro or off the rows to free row spots (178 in
+  run 143, whose reroute was not measured).
+- `VIEW_OCV=1` writes the partition's OCV derates into its views, checked
+  by `make view-ocv-check`; it stays off until the top is rebuilt on such
+  views (record "OCV derates in the partition views").
+
 Open, each listed in `signoff/pending` with its figure:
 
-- Top hold: -16.1 ps at FF on 13 endpoints (runs 133 and 136), into a staged seed
-  register's scan input and the first result macro's inputs; the ECO's
-  full reroute took 26 ps from its repair's margin of 10 ps. Three
-  attempts (runs 134, 135 and 136 to 138) did not close it.
-- Slew: 60 pins over their limit at SS, the worst at partition inputs
-  (548.8 ps at `u_bank3/cmd_key[100]` against 160 ps); placement met the
-  limit on its estimate and the routed nets exceed it.
-- Clock slew at TT: 78.4 ps on 4 command register clock pins.
-- Skew at the port registers across the levels: 4 of 16 directions, all
-  at SS, up to 71.1 ps; the top's port registers spread from 401.8 to
-  502.8 ps at SS.
-- The abstract's error: 29 of 47 boundary paths over 10 ps; the setup
-  constraints are pessimistic as designed except at pins over the 160 ps
-  limit, and hold into and out of the partitions reads 11 to 13 ps better
-  with the views (run 136). `write_timing_model` sets the SDC's OCV
+- Slew: 17 pins over their limit at SS (7 at TT, 6 at FF), the worst at
+  partition inputs (739.7 ps at `u_bank3/cmd_wdata[124]` against 160 ps).
+  These nets run through the 3.6 to 3.7 um columns of rows beside the
+  result macros, where the route leaves the placement estimate that the
+  ECO repairs on, and each round's reroute moves them (60, 3, 17 and 28
+  misses after runs 136, 141, 144 and 147).
+- Flat timing: setup -66.9 ps at SS into `u_bank1` behind the input pin
+  `cmd_pattern[1]` (634.5 ps of slew), and hold -4.3 ps at FF in shift
+  mode from the input ports `lkp_req_key` into their context registers
+  (run 144).
+- Skew at the port registers across the levels: 15 of 16 directions, up
+  to 98.0 ps (`cmd_key[6]` into `u_bank1` at SS); the top's port
+  registers spread from 419.1 to 544.5 ps at SS (run 136: 4 of 16, 401.8
+  to 502.8 ps).
+- The abstract's error: 25 of 43 boundary paths over 10 ps (run 144; 29
+  of 47 in run 136); the setup constraints are pessimistic as designed
+  except at pins over the 160 ps limit (up to +88.4 ps), and hold into
+  and out of the partitions reads 10.6 to 22.1 ps better with the views. `write_timing_model` sets the SDC's OCV
   derates aside, so the views' setup and hold constraints carry none, and
   the view session's derated timing ahead of the model leaves the
   late-derated clock latency in its clock-to-output tables, which the fast
@@ -151,12 +183,16 @@ Open, each listed in `signoff/pending` with its figure:
   such views, and with it hold at SS out of the partitions reads 11.4 to
   15.2 ps optimistic from the slow view, which has one clock-to-output
   table for both checks.
-- Run 136, the closing flow's release run, went on from stage outputs
-  that `make gds` and a first `make signoff` had built from an empty build
-  folder on commits `d046f17` to `6a81bdc`, whose stage inputs equal those
-  of `1220007` (`SIGNOFF_REUSE=1`, record "Runs 136 to 139").
+- Run 144, the closing flow's release run, went on from stage outputs
+  that `make all` had built from an empty build folder on commit
+  `f222ac8` (run 140), whose stage inputs up to the detailed route equal
+  those of `afb16e1`, and from the ECO rounds of runs 141 and 144, which
+  ran on copies of the ECO scripts that differ from `afb16e1` only in
+  steps behind settings that they left unset (`SIGNOFF_REUSE=1`, record
+  "Runs 140 to 147"). The whole top sign-off run was not repeated after
+  the two pending rows were removed.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
-  the release run passed no run number; run 136's views name run 136.
+  the release run passed no run number; run 144's views name run 144.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw, two draws on run 133).
 - Top mutants 20, 24, 28 and 97 still survive the bench, and no test can
@@ -239,12 +275,15 @@ code and elapsed time, beside the thread counts and the commit. The run
 fails when a step fails or a sign-off verdict is not SIGNOFF PASS, and it
 refuses to start on a `build/flow` that holds stage outputs unless
 `SIGNOFF_REUSE=1` is given. It runs outside CI, on 6 threads for the
-partition (`NUM_CORES`), 8 for the top to placement and 12 after it
-(`TOP_PLACE_CORES`, `TOP_ROUTE_CORES`). The release run of 1.0 (run 129)
+partition (`NUM_CORES`), 8 for the top to placement, 12 for its tree and
+route and 6 for its two ECO rounds (`TOP_PLACE_CORES`, `TOP_ROUTE_CORES`,
+`TOP_ECO_CORES`). The release run of 1.0 (run 129)
 took 2 h 29 min: 29 min for the partition, 47 min for the top, 8 and 40
-min for the two sign-off runs and 33 min for the own checks. Run 136,
-the closing flow's release run, took 1 h 33 min on stage outputs built
-before it (`SIGNOFF_REUSE=1`), and its top's stages about 75 min. `make
+min for the two sign-off runs and 33 min for the own checks. Run 144,
+the closing flow's release run, took 1 h 36 min on stage outputs built
+before it (`SIGNOFF_REUSE=1`); its partition took about 32 min from an
+empty build folder, its top 35 min to the detailed route and 50 and 52
+min for the two ECO rounds on 6 threads. `make
 signoff-summary` writes the summary again from a finished run's logs, and
 `RELEASE_RUN` gives the run number that the hand-off views carry. `make
 signoff-bad` runs it with every step replaced by a stub (`SIGNOFF_DRY=1`),
@@ -263,6 +302,7 @@ targets:
 | `make sim-scan`, `sim-latency-netlist`, `sim-reset-traffic-netlist` | the own simulations on the final netlists of both levels |
 | `make abstract-error`, `abstract-error-bad` | the boundary paths timed with the partition's views against flat timing |
 | `make view-merge-check` | the hold merge of the partition's views on a good model and two bad ones |
+| `make view-ocv-check`, `view-ocv-check-bad` | the slow and fast partition views against the partition's own derated timing on about 20 pins of each kind (passes only on views written with `VIEW_OCV=1`), and the check failing on a view without the derates |
 | `make flat-timing`, `check-levels`, `idle-power`, `checks-bad` | the own checks across both levels, after the sign-off runs |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
 | `make model` | reference model self-tests and both Murphi models (rumur), outside CI |
