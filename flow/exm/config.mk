@@ -123,6 +123,12 @@ export UPPER_STRAP_PITCH = 10.8
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.80
+
+# Rows kept free of cells beside each partition's port group (top_place.tcl):
+# 1.62 um of the 3.73 um of rows between an outer result macro's halo and
+# the partition's halo, over the port group and 5.4 um beyond its ends.
+export PIN_STRIP_WIDTH   = 1.62
+export PIN_STRIP_MARGIN  = 5.4
 export GPL_MAX_PHI_COEF  = 1.02
 export UNIT_REGION_DEPTH = 32.4
 export CORE_SCAN_CHAINS  = 16 17 18 19

@@ -75,9 +75,9 @@ $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
 VIEW_INPUT_SLEW_PS := 160
 
 # VIEW_OCV=1 writes the partition's OCV derates into the views' setup and
-# hold constraints. The top's committed results come from views without
-# them, so the default stays 0 until the top is rebuilt.
-VIEW_OCV ?= 0
+# hold constraints. Runs up to 144 were built on views without them; the
+# top is built on such views from run 148 on.
+VIEW_OCV ?= 1
 
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
@@ -163,7 +163,7 @@ TOP_FLOORPLAN_VARS := CORE_MARGIN SPINE_UTILIZATION PARTITION_CHANNEL MACRO_HALO
   PIN_LAYER TAP_DISTANCE
 TOP_PDN_VARS := MACRO_HALO STRAP_PITCH UPPER_STRAP_PITCH
 TOP_PLACE_VARS := DONT_USE_CELLS PIN_LAYER MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  PLACE_DENSITY GPL_MAX_PHI_COEF UNIT_REGION_DEPTH CORE_SCAN_CHAINS RING_SCAN_CHAIN SYNC_FIRST_STAGE \
+  PLACE_DENSITY PIN_STRIP_WIDTH PIN_STRIP_MARGIN GPL_MAX_PHI_COEF UNIT_REGION_DEPTH CORE_SCAN_CHAINS RING_SCAN_CHAIN SYNC_FIRST_STAGE \
   NORTH_UNITS SOUTH_UNITS
 
 TOP_STAGE_VARS := $(sort $(TOP_SYNTH_VARS) $(TOP_KIT_VARS) $(TOP_FLOORPLAN_VARS) \

@@ -58,6 +58,63 @@ foreach inst [instances_of $::env(RESULT_MACRO)] {
 set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
 set left  [expr {round($spine_left * $dbu)}]
 set right [expr {round($spine_right * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Pin-access strips
+# ----------------------------------------------------------------------------
+
+# The columns beside the partitions' port groups were 66% full of cells in
+# run 144 (406 um2 on 615 um2 of rows east of the east result macro), and
+# in its routed database their vertical layers carried 73% (M3), 65% (M5)
+# and 61% (M7) of their tracks against 22 to 37% over the result macros.
+# The nets that the router detoured (up to 363 um of wire for a 67 um
+# span, 7.0 kohm at SS) and the slew misses that sign-off found ran in
+# these columns. A hard placement blockage of PIN_STRIP_WIDTH um of rows
+# beside each port group, PIN_STRIP_MARGIN um beyond its ends, keeps cells
+# and their pins out of the rows next to the partition's pins, so that
+# their stubs and the vertical runs to them have M2 to M5 there. The
+# blockage stays in the database, so that the tree, the repairs and the
+# ECO's legalisation keep out too. PIN_STRIP_WIDTH = 0 leaves the rows
+# as they were.
+set strip_width [expr {[info exists ::env(PIN_STRIP_WIDTH)] ? $::env(PIN_STRIP_WIDTH) : 0}]
+if {$strip_width > 0} {
+  set width  [expr {round($strip_width * $dbu)}]
+  set margin [expr {round($::env(PIN_STRIP_MARGIN) * $dbu)}]
+  # The endcaps at the rows' ends stay outside the blockage, which starts
+  # one endcap in from the halo.
+  set endcap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+  foreach inst [instances_of $::env(BANK_MACRO)] {
+    set pin_bottom 1e12
+    set pin_top    -1e12
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+      set pin_top    [expr {max($pin_top, [$box yMax])}]
+    }
+    if {$pin_bottom > $pin_top} {
+      error "place: [$inst getName] has no signal pins"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= $right} {
+      set x2 [expr {$right - $halo - $endcap}]
+      set x1 [expr {$x2 - $width}]
+    } elseif {[$box xMax] <= $left} {
+      set x1 [expr {$left + $halo + $endcap}]
+      set x2 [expr {$x1 + $width}]
+    } else {
+      error "place: [$inst getName] does not border the spine"
+    }
+    set y1 [expr {int($pin_bottom - $margin)}]
+    set y2 [expr {int($pin_top + $margin)}]
+    odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    puts [format "place: pin-access strip beside %s at x %.3f to %.3f, y %.3f to %.3f um" \
+      [$inst getName] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+      [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+  }
+}
 set core  [$block getCoreArea]
 
 # The placer keeps every other cell out of the regions, so each region
