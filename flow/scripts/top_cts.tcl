@@ -72,6 +72,66 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
 }
 clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL) $gate_span
 
+# A gate that the cloning left whole stays where global placement put it,
+# beside its enable logic. In run 144 five gates of 16 registers each
+# (u_regs.seed_staged) stood 48 to 84 um south of their registers, and
+# after routing their leaves read 99 to 152 ps of slew at SS, which the
+# ECO then split onto buffers of their own, late against the other
+# registers. Each gate whose leaf, with the gate, spans more than
+# CLOCK_GATE_SPAN um in half perimeter moves to its registers' centre, as
+# the clones do. Gates of the partitions and result macros and gates that
+# drive a port keep their places.
+proc move_gates_to_registers {span_um} {
+  set block [ord::get_db_block]
+  set span  [expr {int($span_um * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  set distance 0.0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} {
+      continue
+    }
+    set sinks {}
+    set blocks 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr blocks
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend sinks [list $iterm [expr {int($x)}] [expr {int($y)}]]
+    }
+    if {$blocks || ![llength $sinks]} {
+      continue
+    }
+    lassign [lrange [[$gate findITerm GCLK] getAvgXY] 1 2] gate_x gate_y
+    set leaf [concat $sinks [list [list {} [expr {int($gate_x)}] [expr {int($gate_y)}]]]]
+    if {[members_span $leaf] <= $span} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set distance [expr {$distance + (abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+    place_at $gate $x $y
+    incr moved
+  }
+  puts [format "cts: %d clock gates moved to their registers, %.1f um in all" $moved $distance]
+}
+if {$gate_span > 0} {
+  move_gates_to_registers $gate_span
+}
+
 # Each gate then drives its registers without a subtree of its own, sized
 # by its sink count, and the tree builder is given only the clock ports'
 # nets. In run 121 the builder put one to three buffer levels under each
