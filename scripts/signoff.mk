@@ -37,7 +37,15 @@ release_command.signoff-exm      = signoff run signoff/exm.toml -j $(SIGNOFF_JOB
 
 # The hand-off views name the release run. Give its number in RELEASE_RUN.
 RELEASE_RUN ?= release
-release_command.views            = $(RELEASE_MAKE) views VIEW_RUN=$(RELEASE_RUN)
+release_command.views            = $(release_wait_signoff) $(RELEASE_MAKE) views VIEW_RUN=$(RELEASE_RUN)
+
+# RELEASE_JOBS steps run side by side once their needs have passed (one by
+# one by default). The hand-off views read both sign-off runs, whatever
+# their verdict, so with more than one job the views step first waits for
+# both runs' status lines.
+RELEASE_JOBS ?= 1
+release_wait_signoff = $(if $(filter-out 1,$(RELEASE_JOBS)),\
+  while [ ! -s $(RELEASE_DIR)/signoff-exm_bank.status ] || [ ! -s $(RELEASE_DIR)/signoff-exm.status ]; do sleep 30; done;)
 
 # A step runs only when the build steps that it reads have passed. A check
 # waits for the top's GDS unless it is listed here.
@@ -135,7 +143,7 @@ define release_summary
 	  echo; \
 	  printf '%-10s %s\n' commit "$$(cat $(RELEASE_DIR)/commit.txt)"; \
 	  printf '%-10s %s\n' build "$$(cat $(RELEASE_DIR)/build.txt)"; \
-	  printf '%-10s %s\n' threads "$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)"; \
+	  printf '%-10s %s\n' threads "$(RELEASE_THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) RELEASE_JOBS=$(RELEASE_JOBS)"; \
 	  printf '%-10s %s\n' started "$$started"; \
 	  printf '%-10s %s\n' ended "$$ended"; \
 	  printf '%-10s %s\n' elapsed "$$(clock $$(( ended_at - started_at )))"; \
@@ -171,7 +179,7 @@ signoff:
 	@if [ -z "$$(git status --porcelain 2>/dev/null)" ]; then tree=clean; \
 	 else tree="modified, $$(git status --porcelain | wc -l) paths"; fi; \
 	 echo "$$(git rev-parse HEAD) (tree $$tree)" > $(RELEASE_DIR)/commit.txt
-	@$(MAKE) --no-print-directory -k -j1 release-steps RELEASE_DIR=$(RELEASE_DIR) || true
+	@$(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) release-steps RELEASE_DIR=$(RELEASE_DIR) || true
 	@echo "$$(date +%s) $$(date '+%F %T')" > $(RELEASE_DIR)/ended.txt
 	@$(release_summary)
 
