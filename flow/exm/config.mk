@@ -124,10 +124,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.80
 
-# Rows kept free of cells beside each partition's port group (top_place.tcl):
-# 1.62 um of the 3.73 um of rows between an outer result macro's halo and
-# the partition's halo, over the port group and 5.4 um beyond its ends.
-export PIN_STRIP_WIDTH   = 1.62
+# Rows kept free of cells beside each partition's port group (top_place.tcl),
+# PIN_STRIP_WIDTH um wide and PIN_STRIP_MARGIN um beyond the group's ends.
+# Run 148 kept 1.62 um of the 3.73 um of rows free: no net was routed
+# beyond twice its span after the detailed route (59 in run 140), but the
+# half columns took the cells and the ECO's legalisation moved path cells
+# there by up to 30 um (record "Runs 148 and 149"). Off (0) by default:
+# the closing top (run 144) was built without strips.
+export PIN_STRIP_WIDTH   = 0
 export PIN_STRIP_MARGIN  = 5.4
 export GPL_MAX_PHI_COEF  = 1.02
 export UNIT_REGION_DEPTH = 32.4

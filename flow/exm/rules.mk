@@ -75,9 +75,10 @@ $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
 VIEW_INPUT_SLEW_PS := 160
 
 # VIEW_OCV=1 writes the partition's OCV derates into the views' setup and
-# hold constraints. Runs up to 144 were built on views without them; the
-# top is built on such views from run 148 on.
-VIEW_OCV ?= 1
+# hold constraints. The closing top (run 144) was built on views without
+# them; run 148 was built on such views (record "Runs 148 and 149"), and
+# the default stays 0 until a top built on them closes.
+VIEW_OCV ?= 0
 
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
@@ -228,10 +229,15 @@ top-place: $(TOP)/3_place.odb
 # most 50 ps at SS. The tree builder gets only the clock ports' nets, and a
 # chain of root delay stages, counted at 24 ps each, lets the far
 # partition gates meet their target.
+# CLOCK_GATE_TO_REGISTERS=1 moves a gate that the cloning left whole to its
+# registers when its leaf spans more than CLOCK_GATE_SPAN (top_cts.tcl;
+# run 148). Off by default: the closing top (run 144) was built without it.
+CLOCK_GATE_TO_REGISTERS ?= 0
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
   PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
   CLOCK_GATE_SINKS=24 CLOCK_GATE_CLONE_CELL=ICGx3_ASAP7_75t_R CLOCK_GATE_SPAN=30 \
+  CLOCK_GATE_TO_REGISTERS=$(CLOCK_GATE_TO_REGISTERS) \
   CLOCK_GATE_SIZES=8:ICGx2_ASAP7_75t_L,16:ICGx3_ASAP7_75t_L,24:ICGx4_ASAP7_75t_L \
   CLOCK_GATE_LADDER=ICGx1_ASAP7_75t_L,ICGx2_ASAP7_75t_L,ICGx3_ASAP7_75t_L,ICGx4_ASAP7_75t_L,ICGx5_ASAP7_75t_L \
   CLOCK_GATE_SLEW_PS=50 CLOCK_TREE_PORTS=clk,ring_clk CLOCK_ROOT_STAGE_PS=24 \

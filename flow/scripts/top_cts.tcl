@@ -73,14 +73,20 @@ if {[info exists ::env(CLOCK_GATE_SPAN)]} {
 clone_clock_gates $::env(CLOCK_GATE_SINKS) $::env(CLOCK_GATE_CLONE_CELL) $gate_span
 
 # A gate that the cloning left whole stays where global placement put it,
-# beside its enable logic. In run 144 five gates of 16 registers each
-# (u_regs.seed_staged) stood 48 to 84 um south of their registers, and
-# after routing their leaves read 99 to 152 ps of slew at SS, which the
-# ECO then split onto buffers of their own, late against the other
-# registers. Each gate whose leaf, with the gate, spans more than
-# CLOCK_GATE_SPAN um in half perimeter moves to its registers' centre, as
-# the clones do. Gates of the partitions and result macros and gates that
-# drive a port keep their places.
+# beside its enable logic. In run 140's tree (which run 144 continued)
+# five gates of 16 registers each (u_regs.seed_staged) stood 48 to 84 um
+# south of their registers, and after routing all their registers' clock
+# pins read over 62 ps at SS (up to 196 ps; scripts/probes/leaf_slew.tcl),
+# which the ECO then split onto buffers of their own, late against the
+# other registers. With CLOCK_GATE_TO_REGISTERS = 1, each gate whose leaf, with
+# the gate, spans more than CLOCK_GATE_SPAN um in half perimeter moves to
+# its registers' centre, as the clones do. Gates of the partitions and
+# result macros and gates that drive a port keep their places. In run 148
+# twelve gates moved (453.5 um in all), no gate of the top's registers
+# stood more than 21.3 um from its registers' centre after the tree, and
+# the first ECO round split one leaf of 3 pins in place of 8 leaves of 85;
+# that run also had the pin-access strips, and its ECO rounds ended worse
+# than run 144's, so the step stays off by default.
 proc move_gates_to_registers {span_um} {
   set block [ord::get_db_block]
   set span  [expr {int($span_um * [$block getDbUnitsPerMicron])}]
@@ -128,7 +134,7 @@ proc move_gates_to_registers {span_um} {
   }
   puts [format "cts: %d clock gates moved to their registers, %.1f um in all" $moved $distance]
 }
-if {$gate_span > 0} {
+if {$gate_span > 0 && [info exists ::env(CLOCK_GATE_TO_REGISTERS)] && $::env(CLOCK_GATE_TO_REGISTERS)} {
   move_gates_to_registers $gate_span
 }
 

@@ -63,19 +63,20 @@ set right [expr {round($spine_right * $dbu)}]
 # Pin-access strips
 # ----------------------------------------------------------------------------
 
-# The columns beside the partitions' port groups were 66% full of cells in
-# run 144 (406 um2 on 615 um2 of rows east of the east result macro), and
-# in its routed database their vertical layers carried 73% (M3), 65% (M5)
-# and 61% (M7) of their tracks against 22 to 37% over the result macros.
-# The nets that the router detoured (up to 363 um of wire for a 67 um
-# span, 7.0 kohm at SS) and the slew misses that sign-off found ran in
-# these columns. A hard placement blockage of PIN_STRIP_WIDTH um of rows
-# beside each port group, PIN_STRIP_MARGIN um beyond its ends, keeps cells
-# and their pins out of the rows next to the partition's pins, so that
-# their stubs and the vertical runs to them have M2 to M5 there. The
-# blockage stays in the database, so that the tree, the repairs and the
-# ECO's legalisation keep out too. PIN_STRIP_WIDTH = 0 leaves the rows
-# as they were.
+# In run 144's routed top the column east of the east result macro held
+# 406.5 um2 of cells on about 615 um2 of rows, and beside the port groups
+# its vertical layers carried 73% (M3), 65% (M5) and 61% (M7) of their
+# tracks, against 22 to 45% over the result macros
+# (scripts/probes/column_usage.py). The nets that the router took far
+# round (up to 363 um of wire for a 67 um span, 7.0 kohm at SS) and the
+# slew misses that sign-off found ran in these columns. A hard placement
+# blockage of PIN_STRIP_WIDTH um of rows beside each port group,
+# PIN_STRIP_MARGIN um beyond its ends, keeps cells and their pins out of
+# the rows next to the partition's pins, so that their stubs and the
+# vertical runs to them have M2 to M5 there. The blockage stays in the
+# database, so that the tree, the repairs and the ECO's legalisation keep
+# out too. PIN_STRIP_WIDTH = 0 (the default) leaves the rows as they were;
+# run 148's result is in the record "Runs 148 and 149".
 set strip_width [expr {[info exists ::env(PIN_STRIP_WIDTH)] ? $::env(PIN_STRIP_WIDTH) : 0}]
 if {$strip_width > 0} {
   set width  [expr {round($strip_width * $dbu)}]
