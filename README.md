@@ -151,6 +151,31 @@ Changes of the closing commit, with what they gave (record "Runs 140 to
   by `make view-ocv-check`; it stays off until the top is rebuilt on such
   views (record "OCV derates in the partition views").
 
+Trials after the closing commit, off by default so that the flow still
+builds run 144's top (record "Runs 148 and 149"; the top was not signed
+off in either):
+
+- Pin-access strips (`PIN_STRIP_WIDTH`): a placement blockage over 1.62 um
+  of the rows beside each partition's port group. Run 148's detailed
+  route had no net routed beyond twice its pins' span plus 15 um (59 in
+  run 140), and the column north of the east port groups used a half of
+  its vertical tracks or less. The cells went to the half columns, and
+  both ECO rounds read about 150 ps of setup short after their reroutes
+  (-151.3 ps; run 149, the second round on a new global route, -149.2 ps,
+  +5.4 ps of hold and 21 slew misses): the legalisation, failing with the
+  unchanged cells held, moved cells of the longest path by up to 24 um
+  after the repair had timed them. The second round on the kept guides
+  stalled at 6,021 router violations and was stopped.
+- Gates to their registers (`CLOCK_GATE_TO_REGISTERS=1`): a clock gate
+  that the cloning leaves whole moves to its registers when its leaf
+  spans over 30 um. In run 140's tree five gates stood 48 to 84 um from
+  their registers, and their leaves were the ones that the ECO split onto
+  buffers; in run 148 no gate stood more than 21.3 um away and the first
+  round split one leaf of 3 pins instead of 8 leaves of 85.
+- Run 148 was built on `VIEW_OCV=1` views.
+- `make signoff RELEASE_JOBS=N` runs the release steps side by side; the
+  views step waits for both sign-off runs.
+
 Open, each listed in `signoff/pending` with its figure:
 
 - Slew: 17 pins over their limit at SS (7 at TT, 6 at FF), the worst at
@@ -158,7 +183,12 @@ Open, each listed in `signoff/pending` with its figure:
   These nets run through the 3.6 to 3.7 um columns of rows beside the
   result macros, where the route leaves the placement estimate that the
   ECO repairs on, and each round's reroute moves them (60, 3, 17 and 28
-  misses after runs 136, 141, 144 and 147).
+  misses after runs 136, 141, 144 and 147). The worst net spans 67 um and
+  was routed with 363 um of wire, around full gcells in the columns
+  (record "Runs 148 and 149"). Keeping the rows beside the pins free
+  removed such routes but filled the half columns, where the ECO's
+  legalisation then moved path cells; the next step is to hold the
+  columns' fill as a whole, judged at the first ECO round's legalisation.
 - Flat timing: setup -66.9 ps at SS into `u_bank1` behind the input pin
   `cmd_pattern[1]` (634.5 ps of slew), and hold -4.3 ps at FF in shift
   mode from the input ports `lkp_req_key` into their context registers
@@ -343,7 +373,7 @@ is needed, which the build machine has as its own install.
 | `model/` | Python reference model, hash figures, Murphi models of the lock protocol |
 | `constraints/` | one SDC per mode and level |
 | `flow/` | ORFS synthesis settings and the own Tcl stages after synthesis |
-| `scripts/` | the floorplan check and the own checks across both levels |
+| `scripts/` | the floorplan check, the own checks across both levels, and probes of a database (`scripts/probes`: routes against their pins' span, cells and track use in the spine, clock gates against their registers, leaf slews) |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and the pending list |
 | `doc/` | specification, interface reference, design review, integration notes |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
