@@ -1,6 +1,6 @@
-==============================================================
-Runs 148 and 149: pin-access strips, gates at their registers
-==============================================================
+===================================================================
+Runs 148 to 150: pin-access strips, gates at their registers
+===================================================================
 
 Run 148 rebuilt the top from its partition views through both ECO rounds
 on commit 90a2944, with three changes whose causes this record traces
@@ -10,7 +10,9 @@ floorplan and power grid are run 140's; their make stamps matched. Run 149
 took run 148's first ECO round through the second round on a new global
 route. Neither top was signed off: both ended with setup about 150 ps
 short after their reroutes, against run 144's +13.2 ps, and run 144 stays
-the closing top. The three changes stay in the flow, off by default.
+the closing top. Run 150 repeated run 148 from placement at a target
+density of 0.70 and was judged at its first ECO round's legalisation. The
+three changes stay in the flow, off by default.
 Report lines are in ``runs/excerpts_148.txt``; the probes are in
 ``scripts/probes`` and each excerpt names its database.
 
@@ -154,7 +156,38 @@ across the west result macro, and ``_33302_`` from y = 222.8 to 246.5 um
 (run 148's first round had them at x = 161.2 and y = 222.8 um).
 The repair had timed both where they stood.
 
-5. Findings
+5. Run 150: density 0.70
+========================
+
+Run 150 took run 148's views and floorplan through placement at
+``PLACE_DENSITY=0.70`` (0.80 in runs 140 and 148), with the strips and
+the gate move on, up to its first ECO round's reroute, where it was
+stopped to land this record. The placement filled the half columns with
+393 and 373 um2 of cells (424 and 444 in run 148's placement) and the
+outer columns with 242 and 206 um2 (264 and 178).
+
+=============================== ======================= =======================
+Stage                           Run 148                 Run 150
+=============================== ======================= =======================
+placement, ideal clocks         -334.5 ps               -42.3 ps
+tree                            +3.1 / +14.8 ps         +9.4 / +15.0 ps
+global route, before repair     -18.3 / -3.9 ps         -24.5 / -2.6 ps
+global route, after repair      -19.0 / +8.9 ps         +4.1 / +13.8 ps
+detailed route, extracted       -84.6 / +2.6 ps, 175    -40.7 / +2.3 ps, 167
+ECO round 1, legalisation       35 failed, 23,181 freed 8 failed, 26,321 freed
+=============================== ======================= =======================
+
+Eight clock gates moved to their registers (336.7 um in all). The first
+round found 112 register clock pins over 62 ps at SS (67 in run 148) and
+split 3 leaves of 17 pins. Its repair ended at +29.7 ps and +10.1 ps on
+its estimate with 303 buffers on 204 slow nets. The legalisation still
+failed, on 8 of the repair's long-wire buffers (``wire11244`` and seven
+more), and the wrapper then freed every held cell within 10 um of any
+of the 492 changed cells: 26,321. The lower density leaves fewer cells
+that the legalizer cannot place, but one such cell is enough to free
+nearly every cell of the spine.
+
+6. Findings
 ===========
 
 - The strips do what they were for: the detailed route of run 148 has no
@@ -174,15 +207,19 @@ The repair had timed both where they stood.
   ``CLOCK_GATE_TO_REGISTERS = 0``, ``VIEW_OCV = 0``), so that the flow
   builds run 144's top.
 
-6. Not done
+7. Not done
 ===========
 
 - No sign-off run, flat timing, level check or abstract-error check of
-  runs 148 and 149; the pending rows keep run 144's figures.
-- The next step is the columns' fill as a whole: hold the half columns
-  to a density that leaves the ECO's buffers room (for example by
-  padding or a partial blockage there, with the unit regions taking more
-  of the logic north and south of the macros), judged at the first ECO
-  round's legalisation (cells freed and moved) before any reroute.
+  runs 148 to 150; the pending rows keep run 144's figures. Run 150's
+  first round was stopped before its reroute ended.
+- The next step is the ECO's legalisation: run 150 shows that a lower
+  density makes the failures few (8) but not none, and each failure
+  frees the cells within 10 um of every change. Placing the repair's
+  long-wire buffers on free row sites before the legalisation
+  (``ECO_OFF_BLOCK_ROUNDS``, not measured after a reroute) or freeing
+  only the cells near the failures (``ECO_FREE_FAILED``, run 146) on run
+  150's database, judged by the cells moved and the extraction after the
+  reroute, comes first.
 - Why the router on the kept guides stalled in run 148's second round was
   not traced.

@@ -129,7 +129,7 @@ export PLACE_DENSITY     = 0.80
 # Run 148 kept 1.62 um of the 3.73 um of rows free: no net was routed
 # beyond twice its span after the detailed route (59 in run 140), but the
 # half columns took the cells and the ECO's legalisation moved path cells
-# there by up to 30 um (record "Runs 148 and 149"). Off (0) by default:
+# there by up to 30 um (record "Runs 148 to 150"). Off (0) by default:
 # the closing top (run 144) was built without strips.
 export PIN_STRIP_WIDTH   = 0
 export PIN_STRIP_MARGIN  = 5.4

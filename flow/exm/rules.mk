@@ -76,7 +76,7 @@ VIEW_INPUT_SLEW_PS := 160
 
 # VIEW_OCV=1 writes the partition's OCV derates into the views' setup and
 # hold constraints. The closing top (run 144) was built on views without
-# them; run 148 was built on such views (record "Runs 148 and 149"), and
+# them; run 148 was built on such views (record "Runs 148 to 150"), and
 # the default stays 0 until a top built on them closes.
 VIEW_OCV ?= 0
 

@@ -76,7 +76,7 @@ set right [expr {round($spine_right * $dbu)}]
 # vertical runs to them have M2 to M5 there. The blockage stays in the
 # database, so that the tree, the repairs and the ECO's legalisation keep
 # out too. PIN_STRIP_WIDTH = 0 (the default) leaves the rows as they were;
-# run 148's result is in the record "Runs 148 and 149".
+# run 148's result is in the record "Runs 148 to 150".
 set strip_width [expr {[info exists ::env(PIN_STRIP_WIDTH)] ? $::env(PIN_STRIP_WIDTH) : 0}]
 if {$strip_width > 0} {
   set width  [expr {round($strip_width * $dbu)}]

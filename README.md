@@ -152,7 +152,7 @@ Changes of the closing commit, with what they gave (record "Runs 140 to
   views (record "OCV derates in the partition views").
 
 Trials after the closing commit, off by default so that the flow still
-builds run 144's top (record "Runs 148 and 149"; the top was not signed
+builds run 144's top (record "Runs 148 to 150"; the top was not signed
 off in either):
 
 - Pin-access strips (`PIN_STRIP_WIDTH`): a placement blockage over 1.62 um
@@ -173,6 +173,11 @@ off in either):
   buffers; in run 148 no gate stood more than 21.3 um away and the first
   round split one leaf of 3 pins instead of 8 leaves of 85.
 - Run 148 was built on `VIEW_OCV=1` views.
+- Run 150 repeated run 148 from placement at a target density of 0.70:
+  setup -40.7 ps and hold +2.3 ps after the detailed route (run 148:
+  -84.6 ps and +2.6 ps; run 140: -170.1 ps and -1.6 ps), and 8 cells that
+  the first ECO round's legalisation could not place (35), which still
+  freed 26,321 cells; it was stopped in that round's reroute.
 - `make signoff RELEASE_JOBS=N` runs the release steps side by side; the
   views step waits for both sign-off runs.
 
@@ -185,7 +190,7 @@ Open, each listed in `signoff/pending` with its figure:
   ECO repairs on, and each round's reroute moves them (60, 3, 17 and 28
   misses after runs 136, 141, 144 and 147). The worst net spans 67 um and
   was routed with 363 um of wire, around full gcells in the columns
-  (record "Runs 148 and 149"). Keeping the rows beside the pins free
+  (record "Runs 148 to 150"). Keeping the rows beside the pins free
   removed such routes but filled the half columns, where the ECO's
   legalisation then moved path cells; the next step is to hold the
   columns' fill as a whole, judged at the first ECO round's legalisation.
