@@ -14,7 +14,11 @@ the closing top. Run 150 repeated run 148 from placement at a target
 density of 0.70 and was judged at its first ECO round's legalisation. The
 three changes stay in the flow, off by default.
 Report lines are in ``runs/excerpts_148.txt``; the probes are in
-``scripts/probes`` and each excerpt names its database.
+``scripts/probes`` and each excerpt names its database. The picture
+``runs/exm_route_148.png`` is run 148's detailed route, drawn by
+``flow/scripts/layout_image.py`` from a DEF that ``write_def`` wrote of
+its ``5_route.odb``; it shows the spine's cells gathered north and south
+of the result macros and in the two half columns.
 
 1. Causes
 =========
