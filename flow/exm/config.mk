@@ -122,16 +122,17 @@ export UPPER_STRAP_PITCH = 10.8
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY     = 0.80
+export PLACE_DENSITY     = 0.70
 
 # Rows kept free of cells beside each partition's port group (top_place.tcl),
 # PIN_STRIP_WIDTH um wide and PIN_STRIP_MARGIN um beyond the group's ends.
 # Run 148 kept 1.62 um of the 3.73 um of rows free: no net was routed
 # beyond twice its span after the detailed route (59 in run 140), but the
 # half columns took the cells and the ECO's legalisation moved path cells
-# there by up to 30 um (record "Runs 148 to 150"). Off (0) by default:
-# the closing top (run 144) was built without strips.
-export PIN_STRIP_WIDTH   = 0
+# there by up to 30 um (record "Runs 148 to 150"). With a target density
+# of 0.70 (run 150) the ECO's legalisation failed on 8 cells and held the
+# rest, and the top closed (run 155, record "Runs 151 to 155").
+export PIN_STRIP_WIDTH   = 1.62
 export PIN_STRIP_MARGIN  = 5.4
 export GPL_MAX_PHI_COEF  = 1.02
 export UNIT_REGION_DEPTH = 32.4

@@ -76,9 +76,9 @@ VIEW_INPUT_SLEW_PS := 160
 
 # VIEW_OCV=1 writes the partition's OCV derates into the views' setup and
 # hold constraints. The closing top (run 144) was built on views without
-# them; run 148 was built on such views (record "Runs 148 to 150"), and
-# the default stays 0 until a top built on them closes.
-VIEW_OCV ?= 0
+# them; runs 148 to 155 were built on such views (records "Runs 148 to
+# 150" and "Runs 151 to 155").
+VIEW_OCV ?= 1
 
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
@@ -231,8 +231,8 @@ top-place: $(TOP)/3_place.odb
 # partition gates meet their target.
 # CLOCK_GATE_TO_REGISTERS=1 moves a gate that the cloning left whole to its
 # registers when its leaf spans more than CLOCK_GATE_SPAN (top_cts.tcl;
-# run 148). Off by default: the closing top (run 144) was built without it.
-CLOCK_GATE_TO_REGISTERS ?= 0
+# run 148; records "Runs 148 to 150" and "Runs 151 to 155").
+CLOCK_GATE_TO_REGISTERS ?= 1
 TOP_CTS_SETTINGS := MIN_CLOCK_LAYER=M4 CLOCK_WIRE_LAYER=M5 CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   CLOCK_PORT=clk CLOCK_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CLOCK_BRANCH_BUFFER=BUFx12f_ASAP7_75t_SL \
   PARTITION_GATE_CELL=ICGx5_ASAP7_75t_SL \
@@ -310,10 +310,19 @@ $(TOP)/eco.stamp: $(TOP)/5_route.odb $(BANK)/eco.settings FORCE
 # extraction after the reroute read +0.8 ps, -16.1 ps and 60 slew misses,
 # on the kept guides (run 141) -4.5 ps, -9.1 ps and 3, converging in 16
 # iterations.
+#
+# The first round builds the global route again after the repair
+# (ECO_GUIDES=new), moves each new cell off the blocks onto the nearest
+# free row spot before the legalisation (ECO_OFF_BLOCK_ROUNDS=2), and a
+# failed legalisation first frees only the cells near the ones that it
+# could not place (ECO_FREE_FAILED=1): on run 150's route (-40.7 ps, +2.3
+# ps, 167 misses) the legalisation failed on 5 cells and freed 331 (26,321
+# near every change in the first try), and the reroute read -20.1 ps,
+# -0.7 ps and 13 (run 151, record "Runs 151 to 155").
 TOP_ECO_SETTINGS := ECO_SLEW_MARGIN=20 ECO_CLOCK_SLEW_PS=62 ECO_CLOCK_ROUNDS=2 \
   ECO_CLOCK_LEAF_BUFFER=BUFx12_ASAP7_75t_L LAYER_ADJUSTMENT=0.10 \
-  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all ECO_GUIDES=keep DETAILED_ROUTE_ITERATIONS=30 \
-  ECO_HOLD_UNCHANGED=1 ECO_FREE_RADIUS_UM=10
+  SETUP_MARGIN=30 HOLD_MARGIN=10 ECO_REROUTE=all ECO_GUIDES=new DETAILED_ROUTE_ITERATIONS=30 \
+  ECO_HOLD_UNCHANGED=1 ECO_FREE_RADIUS_UM=10 ECO_OFF_BLOCK_ROUNDS=2 ECO_FREE_FAILED=1
 
 $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 	$(call top_stage,$(SCRIPTS)/top_eco.tcl,5_3_eco,ROUTE_ODB=$(TOP)/5_route.odb $(ECO_SETTINGS) \
@@ -337,8 +346,14 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 # registers that capture partition outputs get the hold margin that flat
 # timing asks for. On run 141's database (-4.5 ps, -9.1 ps, 3 slew or
 # capacitance misses) it gave +13.2 ps, +6.5 ps and 17 (run 144).
+# After its reroute the round reads the route's extraction in the same
+# session and repairs what still misses, with only the changed nets routed
+# again by the router that holds the routes (ECO_ROUTED_PASSES, top_eco.tcl):
+# on run 151's database the reroute read -14.5 ps, +7.2 ps and no slew
+# miss, and one pass of 3 changed cells gave +15.9 ps and +7.2 ps (run
+# 155, record "Runs 151 to 155").
 TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=10 \
-  ECO_BOUNDARY_HOLD_PS=20
+  ECO_BOUNDARY_HOLD_PS=20 ECO_ROUTED_PASSES=2
 
 $(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/eco.settings constraints/exm.func.sdc \

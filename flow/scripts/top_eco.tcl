@@ -309,6 +309,98 @@ proc detailed_route {args} {
     global_route_once -congestion_report_file [file join $::env(REPORTS) ${::stage}_congestion_full.rpt]
   }
   detailed_route_once {*}$args
+  for {set pass 1} {$pass <= $::routed_passes} {incr pass} {
+    if {![routed_pass $pass]} {
+      break
+    }
+    detailed_route_once {*}$args
+  }
+}
+
+# Passes on the routed database, in the session that routed it.
+# Each reroute of every net moved the extracted figures: the slew misses
+# after the ECO rounds of runs 136 to 147 (60, 3, 17, 28) sat on nets
+# whose new guides ran 3 to 5 times their pins' distance through the
+# columns beside the result macros, and run 147's third round on run
+# 144's database moved setup from +13.2 to -128.3 ps with 242 cells
+# changed. A router started in a new session on a routed database routes
+# every net again (1,925,598 violations after the first iteration with 14
+# nets taken up, run 152), so the misses are repaired here, while the
+# router still holds its own routes: the slew is read on the route's
+# extraction, repair_design buffers the slow nets with the slew margin,
+# the new cells go onto free row spots (two
+# rounds) with every other cell held, a failed legalisation frees only the
+# cells near the ones it could not place (as ECO_FREE_FAILED=1), and the
+# router then takes up only what changed.
+# A pass repairs setup and hold on the same extraction as well, with the
+# round's margins, where they miss. ECO_ROUTED_PASSES (default 0) passes
+# at most.
+set ::routed_passes [expr {[info exists ::env(ECO_ROUTED_PASSES)] ? $::env(ECO_ROUTED_PASSES) : 0}]
+
+# The pass reads the route's figures from an extraction made by a second
+# OpenROAD process on a copy of the database, since extraction here would
+# drop the router's patches from the routes that the router still holds
+# (see eco.tcl). The global route's own estimate cannot serve: repair_design
+# on it stopped on a net routed to only some of its pins (RSZ-0074, runs
+# 153 and 154).
+# The copy stays in the reports as the database routed before the pass.
+proc extract_copy {pass} {
+  set base [file join $::env(REPORTS) ${::stage}_pass_${pass}]
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec openroad -no_splash -threads 1 -exit $base.tcl >& $base.log
+  return $base.spef
+}
+
+proc routed_pass {pass} {
+  set spef [extract_copy $pass]
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  lassign [slack_summary] setup hold hold_scan misses
+  puts [format "eco: pass %d on the route's extraction: setup %.1f ps, hold %.1f ps, hold with scan_en free %.1f ps, %d slew or capacitance misses" \
+    $pass $setup $hold $hold_scan $misses]
+  if {$setup >= 0 && $hold_scan >= 0 && $misses == 0} {
+    return 0
+  }
+  report_check_types -max_slew -max_capacitance -violators \
+    > [file join $::env(REPORTS) ${::stage}_pass_${pass}_electrical.rpt]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 \
+    > [file join $::env(REPORTS) ${::stage}_pass_${pass}_setup.rpt]
+  set ::before [cell_states]
+  global_route_once -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  if {$misses} {
+    repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN)
+    for {set round 1} {$round <= 2} {incr round} {
+      if {![move_new_cells_off_blocks]} {
+        break
+      }
+      repair_design_without_margin -slew_margin $::env(ECO_SLEW_MARGIN)
+    }
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  }
+  if {$hold_scan < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+      -max_buffer_percent 10 -verbose
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set ::env(ECO_FREE_FAILED) 1
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  set changed [llength [changed_instances]]
+  global_route_once -end_incremental \
+    -congestion_report_file [file join $::env(REPORTS) ${::stage}_congestion_pass_${pass}.rpt]
+  puts "eco: pass $pass, $changed cells added or changed"
+  return [expr {$changed > 0}]
 }
 
 # Hold out of the partitions: flat timing of both levels on run 122 read
