@@ -380,10 +380,10 @@ TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP_ECO_LAS
 
 $(TOP)/finish.stamp: $(TOP_FINISH_INPUT) $(BANK)/finish.settings FORCE
 	$(call top_stamp,$(TOP_FINISH_INPUT) $(BANK)/finish.settings constraints/exm.func.sdc \
-	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/flow_checks.tcl,,SDC_FILE)
+	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/top_finish.tcl $(SCRIPTS)/open.tcl $(SCRIPTS)/flow_checks.tcl,,SDC_FILE)
 
 $(TOP)/6_final.odb: $(TOP)/finish.stamp
-	$(call top_stage,$(SCRIPTS)/finish.tcl,6_final,ROUTE_ODB=$(TOP_FINISH_INPUT) \
+	$(call top_stage,$(SCRIPTS)/top_finish.tcl,6_final,ROUTE_ODB=$(TOP_FINISH_INPUT) \
 	  FINAL_DEF=$(TOP)/6_final.def FINAL_NETLIST=$(TOP)/6_final.v $(FINISH_SETTINGS))
 
 # The top's GDS takes the partition's and streams the result macros empty,
