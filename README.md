@@ -26,7 +26,10 @@ both levels and judged them: the partition `exm_bank` is signed off
 (SIGNOFF OPEN, setup -46.9 ps at SS on 3 endpoints and 53 slew pins open).
 Its databases are those of runs 126 and 128, byte for byte in every figure.
 
-The closing commit builds a top that is still **not signed off**, with
+The head commit builds run 155's top (record "Runs 151 to 155"; see
+"Closed and open"): setup +15.9 ps and hold +7.2 ps, every sign-off class
+passed but electrical, which failed only on a stale pending row; a whole
+passing run was not completed. The closing commit builds a top that is still **not signed off**, with
 one check class open where run 136 had three. Its ECO reroutes every net
 on the guides of the repair's incremental global route, in two rounds
 (commits `d0f127e`, `afb16e1`). Run 144 is its release run: `make` rebuilt
@@ -51,6 +54,11 @@ in `signoff/pending` with its figure and cause.
 
 ## Targets
 
+The run 155 column comes from the top of commits `dc42b55` and `0c5a7a0`
+(record "Runs 151 to 155"): its whole sign-off run on the partition of
+run 144, and `make flat-timing` and `make check-levels` on that run's
+netlists and SPEF. "Not rerun" marks own checks that did not run on it.
+
 The release column comes from run 129 on commit `2361101`, and the closing
 column from run 144, the release run of the closing flow on commit
 `afb16e1` (records "Runs 140 to 147", "Runs 136 to 139", "Runs 129 to 135"
@@ -61,35 +69,56 @@ ran on both levels' final netlists and sign-off's extracted SPEF. The
 partition is the same in both columns (runs 013, 126 and 140, byte for
 byte but for the GDS's date).
 
-| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 |
-|---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps |
-| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps |
-| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) |
-| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) |
-| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) |
-| Clock slew at TT | at most 60 ps | met | met (at most 60 ps) |
-| Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 |
-| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
-| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
-| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | as release |
-| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release |
-| Gate-level simulation | every run from every start | every run of both netlists | every run of both netlists |
-| Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed |
-| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release |
-| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release |
-| SLVT share | at most 35% | partition 10.4%, top 4.5%, all 8.5% | top 4.4%, all 8.4% |
-| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.78% |
-| Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists |
-| Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists |
-| Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record |
+| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Run 155 |
+|---|---|---|---|---|
+| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release | as release |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps | +15.9 ps |
+| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps | top +7.2 ps |
+| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) | hold -2.8 ps at FF in shift mode from input ports (missed); setup and func hold met |
+| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) | missed on 1 of 16, 54.2 ps into `u_bank0` at SS |
+| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) | met (electrical passes its other 13 items) |
+| Clock slew at TT | at most 60 ps | met | met (at most 60 ps) | met |
+| Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 | 0.6229 |
+| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists | 11 in every bank (sign-off bench) |
+| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists | not rerun |
+| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | as release | as release |
+| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants PASS |
+| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release | as release |
+| Gate-level simulation | every run from every start | every run of both netlists | every run of both netlists | sign-off gatesim PASS, 24 items |
+| Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release | as release |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed | 22,148 at synthesis, 28,878 placed |
+| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release | as release |
+| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release | as release |
+| SLVT share | at most 35% | partition 10.4%, top 4.5%, all 8.5% | top 4.4%, all 8.4% | top 4.6%, all 8.5% |
+| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.78% | sign-off ir PASS |
+| Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS | not rerun |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists | not rerun |
+| Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists | not rerun |
+| Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS; top SIGNOFF FAIL only on the pending electrical row, which had nothing left to cover (29 passed); the repeat without it was not finished |
 
 ## Closed and open
+
+After the closing commit (record "Runs 151 to 155"): the second ECO round
+now reads the route's own extraction in the session that routed it and
+repairs what still misses, with only the changed nets routed again by
+the router that holds its routes (`ECO_ROUTED_PASSES=2`); a router started
+in a new session on a routed top routes every net again (run 152:
+1,925,598 violations). The first round moves new cells off the blocks and
+frees only the cells near a failed legalisation (331 cells instead of
+26,321), and the run 150 line (pin-access strips, gates at their
+registers, `VIEW_OCV=1` views, density 0.70) is the default. Run 155 on
+it: setup +15.9 ps and hold +7.2 ps on the ECO's extraction, no slew
+miss; its whole sign-off run passed every class but electrical, which
+failed only because the pending row for it had nothing left to cover.
+That row is removed; the whole run repeated without it (with `--record`)
+was stopped by the end of the session, so the top is **not yet signed
+off** by a passing run and `runs/signoff.csv` holds run 144's figures.
+`make` on `dc42b55` rebuilt run 155's stages from placement to the
+second ECO round byte for byte. Flat timing misses hold by 2.8 ps at FF
+in shift mode at input ports, skew misses 1 of 16 directions (54.2 ps),
+and the abstract error, idle power and the own simulations were not run
+on run 155.
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
@@ -181,7 +210,9 @@ off in either):
 - `make signoff RELEASE_JOBS=N` runs the release steps side by side; the
   views step waits for both sign-off runs.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure (the items below
+give run 144's figures; run 155's, which the pending rows now give, are
+above):
 
 - Slew: 17 pins over their limit at SS (7 at TT, 6 at FF), the worst at
   partition inputs (739.7 ps at `u_bank3/cmd_wdata[124]` against 160 ps).
