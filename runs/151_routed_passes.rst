@@ -148,3 +148,8 @@ their context and insert registers (run 144: -4.3 ps; setup -66.9 ps).
 ``bank_rst_n[0]`` (run 144: 15 of 16 missed, up to 98.0 ps). The abstract
 error, idle power and own simulations were started on run 155 and not
 finished; they stand at run 144's figures.
+
+The picture ``runs/exm_route_155.png`` is run 155's final DEF, drawn by
+``flow/scripts/layout_image.py`` (the rule of ``runs/exm_route.png`` on
+that DEF); the fillers cover the spine's free rows, so the spine shows as
+one colour around the result macros.
