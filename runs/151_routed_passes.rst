@@ -145,9 +145,12 @@ on 14 ends, from the input ports ``lkp_req_tag`` and ``ins_*`` into
 their context and insert registers (run 144: -4.3 ps; setup -66.9 ps).
 ``make check-levels`` passed every geometry and SLVT item and 15 of the
 16 skew directions; into ``u_bank0`` at SS it read 54.2 ps from
-``bank_rst_n[0]`` (run 144: 15 of 16 missed, up to 98.0 ps). The abstract
-error, idle power and own simulations were started on run 155 and not
-finished; they stand at run 144's figures.
+``bank_rst_n[0]`` (run 144: 15 of 16 missed, up to 98.0 ps). ``make
+abstract-error`` on the views of ``VIEW_OCV=1`` found 17 of 46 boundary
+paths over 10 ps, all setup at SS (errors -40.7 to +12.3 ps), and every
+hold path within 10 ps (run 144: 25 of 43, hold 10.6 to 22.1 ps better
+with the views). Idle power and the own simulations were started on run
+155 and stopped unfinished; they stand at run 144's figures.
 
 The picture ``runs/exm_route_155.png`` is run 155's final DEF, drawn by
 ``flow/scripts/layout_image.py`` (the rule of ``runs/exm_route.png`` on

@@ -117,8 +117,9 @@ off** by a passing run and `runs/signoff.csv` holds run 144's figures.
 `make` on `dc42b55` rebuilt run 155's stages from placement to the
 second ECO round byte for byte. Flat timing misses hold by 2.8 ps at FF
 in shift mode at input ports, skew misses 1 of 16 directions (54.2 ps),
-and the abstract error, idle power and the own simulations were not run
-on run 155.
+the abstract error reads 17 of 46 paths over 10 ps (all setup at SS,
+-40.7 to +12.3 ps; every hold path within 10 ps), and idle power and the
+own simulations were not run on run 155.
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
