@@ -352,12 +352,19 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 # on run 151's database the reroute read -14.5 ps, +7.2 ps and no slew
 # miss, and one pass of 3 changed cells gave +15.9 ps and +7.2 ps (run
 # 155, record "Runs 151 to 155").
+# The round also clocks the top's registers that launch into the
+# partitions with the most skew later, by a buffer of their own
+# (late_clock_registers.txt: check-levels on run 155 read up to 54.2 ps
+# against 47), and gives the registers behind input ports the hold margin
+# that flat timing of both levels asks for (ECO_PORT_HOLD_PS: -2.8 ps at
+# FF in shift mode on run 155, where sign-off read +13.5 ps).
 TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=10 \
-  ECO_BOUNDARY_HOLD_PS=20 ECO_ROUTED_PASSES=2
+  ECO_BOUNDARY_HOLD_PS=20 ECO_ROUTED_PASSES=2 ECO_PORT_HOLD_PS=24 \
+  ECO_LATE_CLOCK_FILE=flow/exm/late_clock_registers.txt ECO_LATE_CLOCK_BUFFER=BUFx12_ASAP7_75t_L
 
 $(TOP)/eco2.stamp: $(TOP)/5_3_eco.odb FORCE
 	$(call top_stamp,$(TOP)/5_3_eco.odb $(BANK)/eco.settings constraints/exm.func.sdc \
-	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/open.tcl,$(TOP_ECO_SETTINGS) $(TOP_ECO2_SETTINGS), \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/open.tcl flow/exm/late_clock_registers.txt,$(TOP_ECO_SETTINGS) $(TOP_ECO2_SETTINGS), \
 	  $(TOP_KIT_VARS) DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.stamp

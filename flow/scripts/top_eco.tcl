@@ -116,10 +116,80 @@ proc reread_extraction {} {
   read_spef -corner fast $spef
 }
 
+# Skew at the port registers: the top's registers that launch into a
+# partition are clocked from 413.7 ps at SS, and the partition's port
+# registers up to 471.7 ps, so that check-levels on run 155 read 54.2 ps
+# from bank_rst_n[0] into u_bank0 against 47 ps, and 54.0 and 53.5 from
+# cmd_op[2] and cmd_op[1]. The registers named in ECO_LATE_CLOCK_FILE (one
+# instance a line, '#' starts a comment) move to a clock buffer of their
+# own (ECO_LATE_CLOCK_BUFFER), one for each leaf net that drives them,
+# which clocks them later by the buffer's delay; the hold repair that
+# follows sees the later clock. Their setup into the partitions has more
+# than 440 ps to spare (sign-off of run 155).
+proc late_clock_registers {} {
+  if {![info exists ::env(ECO_LATE_CLOCK_FILE)] || $::env(ECO_LATE_CLOCK_FILE) eq ""} {
+    return {}
+  }
+  set names {}
+  set file [open $::env(ECO_LATE_CLOCK_FILE)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $file
+  return $names
+}
+
+proc delay_late_clock_registers {} {
+  set names [late_clock_registers]
+  if {![llength $names]} {
+    return
+  }
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set groups [dict create]
+  foreach name $names {
+    if {![dict exists $registers $name]} {
+      error "eco: ECO_LATE_CLOCK_FILE names $name, which is no register"
+    }
+    set pin [dict get $registers $name]
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  sta::find_timing
+  set index 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    set before {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      lappend before [format %.1f [get_property $pin arrival_max_rise]]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell $::env(ECO_LATE_CLOCK_BUFFER) -load_pins $pins \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name clkbuf_eco_late_$index -net_name clknet_eco_late_$index
+    puts "eco: $count registers on $net moved to clkbuf_eco_late_$index (arrival at SS before: $before ps)"
+    incr index
+  }
+  sta::find_timing
+  foreach name $names {
+    set pin [dict get $registers $name]
+    puts [format "eco: %s clocked at %.1f ps at SS" $name [get_property $pin arrival_max_rise]]
+  }
+}
+
 # The clock drivers are upsized and the slow leaves split before the
 # incremental global route starts, so that their new nets are routed with
 # the repair's. A round's own clock steps (ECO_EXTRA_TCL) follow them.
-set ::eco_clock_steps {upsize_clock_drivers split_slow_clock_leaves}
+set ::eco_clock_steps {upsize_clock_drivers split_slow_clock_leaves delay_late_clock_registers}
 if {[info exists ::env(ECO_EXTRA_TCL)] && $::env(ECO_EXTRA_TCL) ne ""} {
   source $::env(ECO_EXTRA_TCL)
 }
@@ -428,16 +498,78 @@ proc boundary_capture_clock_pins {} {
   return [dict values $clock_pins]
 }
 
+# Hold from the input ports: the top's constraints time an input from the
+# mean clock arrival at the top's registers, and flat timing of both
+# levels from the mean over both levels' registers. On run 155 the flat
+# reference arrived about 16 ps earlier at FF in shift mode, and flat
+# timing read -2.8 ps of hold on 14 ends behind lkp_req_tag, ins_data,
+# lkp_req_key and scan_in, which sign-off passed at +13.5 ps and more.
+# While the hold repair runs, every register that an input port reaches
+# within ECO_PORT_HOLD_PS plus the hold margin takes ECO_PORT_HOLD_PS of
+# hold uncertainty at its clock pin (in place of the clock's own), as the
+# registers behind partition outputs do. The ports in ECO_PORT_HOLD_SKIP
+# (scan_en, which either mode holds constant) are left out.
+proc port_capture_clock_pins {} {
+  set skip [expr {[info exists ::env(ECO_PORT_HOLD_SKIP)] ? [split $::env(ECO_PORT_HOLD_SKIP) ,] : {scan_en}}]
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $skip} {
+      lappend ports $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set paths [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -slack_max [expr {$::env(ECO_PORT_HOLD_PS) + $::env(HOLD_MARGIN)}]]
+  set clock_pins [dict create]
+  foreach path $paths {
+    set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    if {[dict exists $registers $name]} {
+      dict set clock_pins $name [dict get $registers $name]
+    }
+  }
+  return [dict values $clock_pins]
+}
+
 rename repair_timing repair_timing_without_boundary
 proc repair_timing {args} {
-  if {"-hold" ni $args || $::env(ECO_BOUNDARY_HOLD_PS) eq ""} {
+  set boundary [expr {[info exists ::env(ECO_BOUNDARY_HOLD_PS)] ? $::env(ECO_BOUNDARY_HOLD_PS) : ""}]
+  set port [expr {[info exists ::env(ECO_PORT_HOLD_PS)] ? $::env(ECO_PORT_HOLD_PS) : ""}]
+  if {"-hold" ni $args || ($boundary eq "" && $port eq "")} {
     return [repair_timing_without_boundary {*}$args]
   }
-  set pins [boundary_capture_clock_pins]
-  puts "eco: [llength $pins] registers capture partition outputs, hold uncertainty $::env(ECO_BOUNDARY_HOLD_PS) ps there during the hold repair"
-  set_clock_uncertainty -hold $::env(ECO_BOUNDARY_HOLD_PS) $pins
+  # Each register takes the larger of the two where both apply.
+  set margins [dict create]
+  if {$boundary ne ""} {
+    set pins [boundary_capture_clock_pins]
+    puts "eco: [llength $pins] registers capture partition outputs, hold uncertainty $boundary ps there during the hold repair"
+    foreach pin $pins {
+      dict set margins [get_full_name $pin] [list $pin $boundary]
+    }
+  }
+  if {$port ne ""} {
+    set pins [port_capture_clock_pins]
+    puts "eco: [llength $pins] registers capture input ports within [expr {$port + $::env(HOLD_MARGIN)}] ps of hold, hold uncertainty $port ps there during the hold repair"
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {![dict exists $margins $name] || [lindex [dict get $margins $name] 1] < $port} {
+        dict set margins $name [list $pin $port]
+      }
+    }
+  }
+  set all {}
+  dict for {name entry} $margins {
+    lassign $entry pin ps
+    set_clock_uncertainty -hold $ps $pin
+    lappend all $pin
+  }
   repair_timing_without_boundary {*}$args
-  unset_clock_uncertainty -hold $pins
+  if {[llength $all]} {
+    unset_clock_uncertainty -hold $all
+  }
 }
 
 # Buffers on legal ground: repair_design places its wire buffers along the
