@@ -1265,6 +1265,22 @@ idle-power      activity read under the scope ``exm_tb``         ``activity/idle
 Results
 -------
 
+Run 156, the top of commit bbc9d4f (the second ECO round clocks seven
+port registers later by a buffer of their own and gives the registers
+behind input ports a hold margin during its repair), gave the following
+own-check figures: flat setup +12.4 ps at SS and flat hold +2.8 ps at FF
+in shift mode, every path across the partition boundary met (setup into
+the partitions +187.5 ps and out of them +19.2 ps at SS, hold into them
++50.6 ps and out of them +21.4 ps at FF); skew at the port registers met
+on all sixteen directions, at most 37.9 ps (into ``u_bank0`` at SS), with
+the top's port registers spread from 420.2 to 491.9 ps at SS; utilization
+53.0% and 51.5%, SLVT 10.4%, 4.6% and 8.5%, channels 10.78 um, aspect
+1.065; idle power 9.9% of load at TT and 13.0% at SS; scan shift through
+4 and 21 chains (2,023 and 14,791 flops); the latency and reset traffic
+simulations pass on both final netlists. The boundary paths timed with
+the partition's views differ from flat timing by more than 10 ps on 17 of
+45 paths, all setup at SS.
+
 Run 133, the closing commit's top (partition views whose setup
 constraints are characterised at their 160 ps slew limit, tree buffers
 moved to their leaf buffers), gave the following own-check figures: flat

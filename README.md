@@ -10,9 +10,9 @@ lock logic, inserts, consume, aging, counters, the register ring and the
 translation results. It is built in ASAP7 at 1.0625 GHz (941 ps) from
 SystemVerilog to GDS on both levels.
 
-<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 144" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
+<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 156" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The left picture shows the routed top of run 144, drawn by `make
+The left picture shows the routed top of run 156, drawn by `make
 floorplan-image` from its final DEF: the four partitions `u_bank0` to
 `u_bank3` with their way macros, the three result macros on the spine, the
 spine's standard cells coloured by kind with fillers and taps left out, and
@@ -26,38 +26,28 @@ both levels and judged them: the partition `exm_bank` is signed off
 (SIGNOFF OPEN, setup -46.9 ps at SS on 3 endpoints and 53 slew pins open).
 Its databases are those of runs 126 and 128, byte for byte in every figure.
 
-The head commit builds run 155's top (record "Runs 151 to 155"; see
-"Closed and open"): setup +15.9 ps and hold +7.2 ps, every sign-off class
-passed but electrical, which failed only on a stale pending row; a whole
-passing run was not completed. The closing commit builds a top that is still **not signed off**, with
-one check class open where run 136 had three. Its ECO reroutes every net
-on the guides of the repair's incremental global route, in two rounds
-(commits `d0f127e`, `afb16e1`). Run 144 is its release run: `make` rebuilt
-both levels from an empty build folder on a new build machine up to the
-top's detailed route (run 140, equal to run 136 in every stage), the two
-ECO rounds ran as runs 141 and 144, and `make signoff` (commit `afb16e1`)
-took them through both sign-off runs, the own checks and the hand-off
-views. The top meets setup and hold at every corner in its sign-off run,
-and its register clock pins stay under 60 ps at TT. Its sign-off run
-gives SIGNOFF FAIL only because two pending rows (hold and clock slew)
-had nothing left to cover, and because its hold figure left the record;
-with those rows removed, a run of the slack, clock and electrical checks
-with `--record` passed slack and clocks and left electrical open
-(SIGNOFF PARTIAL), and the whole run was not repeated. Slew
-stays open on 17 pins, the worst 739.7 ps against 160 ps at a partition
-input, on nets through the narrow rows beside the result macros. Flat
-timing misses setup by 66.9 ps behind one of those pins and hold by 4.3
-ps in shift mode at input ports, and the skew at the port registers
-across the levels, an own check, got worse: missed on 15 of 16
-directions, up to 98.0 ps, against 4 in run 136. Each open item is listed
-in `signoff/pending` with its figure and cause.
+The head commit builds run 156's top (record "Run 156: later clocks at
+the port registers, hold margin at the input ports"), and both levels are
+**signed off**: the top's whole sign-off run gives SIGNOFF PASS with 29
+classes (setup +14.8 ps at SS, hold +8.6 ps), and the partition, run
+144's, gives SIGNOFF PASS as well. The own checks across the levels pass
+on run 156 (flat timing in both modes at SS and FF, skew at the port
+registers on all 16 directions, idle power, scan shift through every
+chain, latency and reset benches) except the abstract's error, which
+reads 17 of 45 boundary paths over 10 ps. Run 155, the top of the commit
+before, gave SIGNOFF PASS too and missed flat hold by 2.8 ps and the skew
+limit on 1 of 16 directions. No release run from a clean checkout has
+built run 155 or 156: run 156 was made by `make` on the head commit from
+run 155's first ECO round, and release 1.0 stays the last release. Each
+open item is listed in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-The run 155 column comes from the top of commits `dc42b55` and `0c5a7a0`
-(record "Runs 151 to 155"): its whole sign-off run on the partition of
-run 144, and `make flat-timing` and `make check-levels` on that run's
-netlists and SPEF. "Not rerun" marks own checks that did not run on it.
+The head column comes from run 156, the top of commit `bbc9d4f` (record
+"Run 156: later clocks at the port registers, hold margin at the input
+ports"): its whole sign-off run on the partition of run 144, and the own
+checks (`make flat-timing`, `check-levels`, `abstract-error`,
+`idle-power` and the netlist simulations) on that run's netlists and SPEF.
 
 The release column comes from run 129 on commit `2361101`, and the closing
 column from run 144, the release run of the closing flow on commit
@@ -66,36 +56,36 @@ and "Runs 125 to 128" under `runs/`).
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in both columns (runs 013, 126 and 140, byte for
+partition is the same in every column (runs 013, 126 and 140, byte for
 byte but for the GDS's date).
 
-| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Run 155 |
+| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Head commit, run 156 |
 |---|---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release | as release |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps | +15.9 ps |
-| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps | top +7.2 ps |
-| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) | hold -2.8 ps at FF in shift mode from input ports (missed); setup and func hold met |
-| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) | missed on 1 of 16, 54.2 ps into `u_bank0` at SS |
-| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) | met (electrical passes its other 13 items) |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps | +14.8 ps |
+| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps | top +8.6 ps |
+| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) | met: setup +12.4 ps at SS, hold +2.8 ps at FF in shift mode |
+| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) | met on 16 of 16, at most 37.9 ps |
+| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) | met |
 | Clock slew at TT | at most 60 ps | met | met (at most 60 ps) | met |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 | 0.6229 |
-| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists | 11 in every bank (sign-off bench) |
-| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists | not rerun |
+| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
+| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
 | Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | as release | as release |
 | Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants PASS |
 | Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release | as release |
 | Gate-level simulation | every run from every start | every run of both netlists | every run of both netlists | sign-off gatesim PASS, 24 items |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release | as release |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed | 22,148 at synthesis, 28,878 placed |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed | 22,148 at synthesis, 29,113 placed |
 | Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release | as release |
 | Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release | as release |
 | SLVT share | at most 35% | partition 10.4%, top 4.5%, all 8.5% | top 4.4%, all 8.4% | top 4.6%, all 8.5% |
 | Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.78% | sign-off ir PASS |
-| Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS | not rerun |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists | not rerun |
-| Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists | not rerun |
+| Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS | 9.9% at TT, 13.0% at SS |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists | 4 and 21 chains, 2,023 and 14,791 flops |
+| Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known on the RTL; each reset alone in traffic on both netlists |
 | Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS; top SIGNOFF FAIL only on the pending electrical row, which had nothing left to cover (29 passed); the repeat without it was not finished |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS; top SIGNOFF PASS (29 passed) |
 
 ## Closed and open
 
@@ -111,15 +101,25 @@ registers, `VIEW_OCV=1` views, density 0.70) is the default. Run 155 on
 it: setup +15.9 ps and hold +7.2 ps on the ECO's extraction, no slew
 miss; its whole sign-off run passed every class but electrical, which
 failed only because the pending row for it had nothing left to cover.
-That row is removed; the whole run repeated without it (with `--record`)
-was stopped by the end of the session, so the top is **not yet signed
-off** by a passing run and `runs/signoff.csv` holds run 144's figures.
-`make` on `dc42b55` rebuilt run 155's stages from placement to the
-second ECO round byte for byte. Flat timing misses hold by 2.8 ps at FF
-in shift mode at input ports, skew misses 1 of 16 directions (54.2 ps),
-the abstract error reads 17 of 46 paths over 10 ps (all setup at SS,
--40.7 to +12.3 ps; every hold path within 10 ps), and idle power and the
-own simulations were not run on run 155.
+That row is removed, and the whole run repeated without it (with
+`--record`) gave SIGNOFF PASS, 29 classes. `make` on `dc42b55` rebuilt run
+155's stages from placement to the second ECO round byte for byte. On run
+155 flat timing missed hold by 2.8 ps at FF in shift mode at input ports,
+and the skew at the port registers missed 1 of 16 directions (54.2 ps
+into `u_bank0` from `bank_rst_n[0]`, with `cmd_op[1]` and `cmd_op[2]`
+close behind).
+
+The head commit's second ECO round (record "Run 156: later clocks at the
+port registers, hold margin at the input ports", commit `bbc9d4f`) moves
+the seven top registers with the most skew into the partitions onto a
+clock buffer of their own, about 25 ps later at SS
+(`flow/exm/late_clock_registers.txt`), and gives every register behind an
+input port 24 ps of hold uncertainty during the hold repair, since flat
+timing counts the ports from a mean clock arrival about 16 ps earlier than
+the top's constraints do. Run 156: SIGNOFF PASS (setup +14.8 ps, hold
++8.6 ps), flat timing met (hold +2.8 ps at FF in shift mode, setup +12.4
+ps at SS), skew met on all 16 directions (37.9 ps at most), for 229 more
+hold buffers than run 155's round.
 
 Closed: the specification, interface reference, design review and
 integration notes; the reference model and both Murphi models; the RTL at 6
@@ -127,8 +127,8 @@ ways, frozen at `a323897` with changes after freeze, each with its reason;
 the testbenches of both levels, with coverage at 100% and the mutant bars
 met on both levels, in CI; one SDC per mode and level; the partition from
 synthesis to SIGNOFF PASS, rebuilt from an empty build folder; the top from
-the partition's views through every stage to a routed database, GDS and a
-whole sign-off run; the near-square die; the own simulations and checks,
+the partition's views through every stage to SIGNOFF PASS (run 156), with
+data slew, flat timing and skew at the port registers met; the near-square die; the own simulations and checks,
 each seen failing on a bad input; the hand-off views of both levels (`make
 views`); the release run (`make signoff`) and release 1.0 (run 129).
 
@@ -211,57 +211,41 @@ off in either):
 - `make signoff RELEASE_JOBS=N` runs the release steps side by side; the
   views step waits for both sign-off runs.
 
-Open, each listed in `signoff/pending` with its figure (the items below
-give run 144's figures; run 155's, which the pending rows now give, are
-above):
+Closed since run 144 (records "Runs 148 to 150", "Runs 151 to 155" and
+"Run 156: later clocks at the port registers, hold margin at the input
+ports"): the 17 slew misses, on nets through the narrow rows beside the
+result macros, went with the pin-access strips, the gates at their
+registers and the passes on the route's own extraction (run 155:
+electrical passes); flat timing and the skew at the port registers, with
+the later port clocks and the input-port hold margin (run 156).
 
-- Slew: 17 pins over their limit at SS (7 at TT, 6 at FF), the worst at
-  partition inputs (739.7 ps at `u_bank3/cmd_wdata[124]` against 160 ps).
-  These nets run through the 3.6 to 3.7 um columns of rows beside the
-  result macros, where the route leaves the placement estimate that the
-  ECO repairs on, and each round's reroute moves them (60, 3, 17 and 28
-  misses after runs 136, 141, 144 and 147). The worst net spans 67 um and
-  was routed with 363 um of wire, around full gcells in the columns
-  (record "Runs 148 to 150"). Keeping the rows beside the pins free
-  removed such routes but filled the half columns, where the ECO's
-  legalisation then moved path cells; the next step is to hold the
-  columns' fill as a whole, judged at the first ECO round's legalisation.
-- Flat timing: setup -66.9 ps at SS into `u_bank1` behind the input pin
-  `cmd_pattern[1]` (634.5 ps of slew), and hold -4.3 ps at FF in shift
-  mode from the input ports `lkp_req_key` into their context registers
-  (run 144).
-- Skew at the port registers across the levels: 15 of 16 directions, up
-  to 98.0 ps (`cmd_key[6]` into `u_bank1` at SS); the top's port
-  registers spread from 419.1 to 544.5 ps at SS (run 136: 4 of 16, 401.8
-  to 502.8 ps).
-- The abstract's error: 25 of 43 boundary paths over 10 ps (run 144; 29
-  of 47 in run 136); the setup constraints are pessimistic as designed
-  except at pins over the 160 ps limit (up to +88.4 ps), and hold into
-  and out of the partitions reads 10.6 to 22.1 ps better with the views. `write_timing_model` sets the SDC's OCV
-  derates aside, so the views' setup and hold constraints carry none, and
-  the view session's derated timing ahead of the model leaves the
-  late-derated clock latency in its clock-to-output tables, which the fast
-  view gives at the latest arrival (record "OCV derates in the partition
-  views"). `VIEW_OCV=1` moves each constraint to the partition's own
-  derated figure and gives the fast view the earliest arrival; `make
-  view-ocv-check` reads 0.00 ps of error on every figure that each view
-  serves, on run 140's partition, and fails on a view written without the
-  derates (`view-ocv-check-bad`). It stays off until the top is rebuilt on
-  such views, and with it hold at SS out of the partitions reads 11.4 to
-  15.2 ps optimistic from the slow view, which has one clock-to-output
-  table for both checks.
-- Run 144, the closing flow's release run, went on from stage outputs
-  that `make all` had built from an empty build folder on commit
-  `f222ac8` (run 140), whose stage inputs up to the detailed route equal
-  those of `afb16e1`, and from the ECO rounds of runs 141 and 144, which
-  ran on copies of the ECO scripts that differ from `afb16e1` only in
-  steps behind settings that they left unset (`SIGNOFF_REUSE=1`, record
-  "Runs 140 to 147"). The whole top sign-off run was not repeated after
-  the two pending rows were removed.
+Open (each miss is listed in `signoff/pending` with its figure):
+
+- The abstract's error: 17 of 45 boundary paths over 10 ps on run 156, all
+  setup at SS. On 12 paths into the partitions (`cmd_key`, `cmd_wdata`,
+  `scan_in`) the views read -40.7 to -16.9 ps, more pessimistic than flat
+  timing, and on 5 `scan_out` paths out of them +11.5 to +12.5 ps; every
+  hold path is within 7.6 ps (run 144, before `VIEW_OCV=1`: 25 of 43, up
+  to +88.4 ps, hold 10.6 to 22.1 ps optimistic). `write_timing_model`
+  sets the SDC's OCV derates aside, which `VIEW_OCV=1` corrects (record
+  "OCV derates in the partition views", `make view-ocv-check`); the cause
+  of the remaining setup error into the partitions was not diagnosed.
+- No release run from a clean checkout has built run 155 or 156. Run 156
+  was made by `make` on `bbc9d4f` from run 155's first ECO round, whose
+  database `make -o` kept while the round's stamp changed with
+  `top_eco.tcl`; the first round of `bbc9d4f` sets none of the new
+  settings and was not run again. `make views VIEW_RUN=156` wrote and
+  checked run 156's hand-off views.
+- A weakness, not a miss: flat hold at the input ports passes on a thin margin: +2.8 ps at
+  `u_core.u_insert.port_data[90]` from `ins_data[90]` (sign-off: +18.3
+  ps). The hold repair reached its margin on the placement estimate and
+  the reroute took part of it back, and the passes judge hold without the
+  port margin.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
-  the release run passed no run number; run 144's views name run 144.
+  the release run passed no run number; the views of runs 144 and 156
+  name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
-  draw, two draws on run 133).
+  draw: two further draws on run 133, and run 156's own draw).
 - Top mutants 20, 24, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
   surviving mutants"). `make mutant-proofs`, in CI, proves each equal to
