@@ -100,8 +100,18 @@ The abstract error is unchanged: 17 of 45 boundary paths over 10 ps, all
 setup. On 12 paths into the partitions (``cmd_key``, ``cmd_wdata`` and
 ``scan_in``) the views read -40.7 to -16.9 ps, more pessimistic than flat
 timing, and on 5 ``scan_out`` paths out of them +11.5 to +12.5 ps. Every
-hold path is within 7.6 ps. The cause of the setup error into the
-partitions was not diagnosed.
+hold path is within 7.6 ps. The views' setup constraints are scalars,
+characterised with every input at the 160 ps slew limit, which makes
+them pessimistic at pins driven faster. The probe on
+``u_bank3/cmd_key[2]`` gives the size: driven at 45.3 ps, the pin takes
+35.2 ps of setup in the slow view, where the flat path from the pin
+through five hold buffers to ``key_b1[2]`` times as 2.3 ps (with the same
+clock arrival at the partition's pin). The same slow view written with
+every input at 45 ps (``top_abstract.tcl`` with ``VIEW_INPUT_SLEW_PS=45``
+in a scratch folder, on the same partition) gives the pin 9.6 ps, so the
+slew limit accounts for 25.6 ps of the 32.9 ps gap. Views characterised
+at a lower slew would need the top to hold every partition input to that
+lower limit. The error on the ``scan_out`` paths was not diagnosed.
 
 The first ECO round of commit bbc9d4f was not run; no release run from a
 clean checkout has built run 156.

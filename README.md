@@ -228,8 +228,14 @@ Open (each miss is listed in `signoff/pending` with its figure):
   hold path is within 7.6 ps (run 144, before `VIEW_OCV=1`: 25 of 43, up
   to +88.4 ps, hold 10.6 to 22.1 ps optimistic). `write_timing_model`
   sets the SDC's OCV derates aside, which `VIEW_OCV=1` corrects (record
-  "OCV derates in the partition views", `make view-ocv-check`); the cause
-  of the remaining setup error into the partitions was not diagnosed.
+  "OCV derates in the partition views", `make view-ocv-check`). The setup error
+  into the partitions sits at the views' scalar setup constraints,
+  characterised with every input at the 160 ps slew limit, which makes
+  them pessimistic at pins driven faster: `u_bank3/cmd_key[2]`, driven at
+  45.3 ps, takes 35.2 ps of setup in the slow view, where the flat path
+  from the pin to its register times as 2.3 ps; the same view written
+  with every input at 45 ps gives 9.6 ps, so the slew limit accounts for
+  25.6 ps of the gap. The error on `scan_out` was not diagnosed.
 - No release run from a clean checkout has built run 155 or 156. Run 156
   was made by `make` on `bbc9d4f` from run 155's first ECO round, whose
   database `make -o` kept while the round's stamp changed with
