@@ -126,6 +126,15 @@ proc reread_extraction {} {
 # which clocks them later by the buffer's delay; the hold repair that
 # follows sees the later clock. Their setup into the partitions has more
 # than 440 ps to spare (sign-off of run 155).
+# Each register's clock pin by the register's name.
+proc register_clock_pins {} {
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  return $registers
+}
+
 proc late_clock_registers {} {
   if {![info exists ::env(ECO_LATE_CLOCK_FILE)] || $::env(ECO_LATE_CLOCK_FILE) eq ""} {
     return {}
@@ -147,10 +156,7 @@ proc delay_late_clock_registers {} {
   if {![llength $names]} {
     return
   }
-  set registers [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
-  }
+  set registers [register_clock_pins]
   set groups [dict create]
   foreach name $names {
     if {![dict exists $registers $name]} {
@@ -473,21 +479,9 @@ proc routed_pass {pass} {
   return [expr {$changed > 0}]
 }
 
-# Hold out of the partitions: flat timing of both levels on run 122 read
-# -10.5 ps at FF from u_bank3's result registers into the core's c_rdata
-# registers, where the partition's views read the same paths about 11 ps
-# better. While the hold repair runs, every register that a partition
-# output reaches takes ECO_BOUNDARY_HOLD_PS of hold uncertainty at its clock
-# pin in place of the clock's own, so that those paths keep the views'
-# error as margin.
-proc boundary_capture_clock_pins {} {
-  set registers [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
-  }
-  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
-  set paths [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $::env(ECO_BOUNDARY_HOLD_PS)]
+# The clock pins of the registers at which the given paths end.
+proc capture_clock_pins {paths} {
+  set registers [register_clock_pins]
   set clock_pins [dict create]
   foreach path $paths {
     set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
@@ -496,6 +490,20 @@ proc boundary_capture_clock_pins {} {
     }
   }
   return [dict values $clock_pins]
+}
+
+# Hold out of the partitions: flat timing of both levels on run 122 read
+# -10.5 ps at FF from u_bank3's result registers into the core's c_rdata
+# registers, where the partition's views read the same paths about 11 ps
+# better. While the hold repair runs, every register that a partition
+# output reaches takes ECO_BOUNDARY_HOLD_PS of hold uncertainty at its clock
+# pin in place of the clock's own, so that those paths keep the views'
+# error as margin.
+proc boundary_capture_clock_pins {} {
+  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
+  return [capture_clock_pins [find_timing_paths -through $outputs -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -slack_max $::env(ECO_BOUNDARY_HOLD_PS)]]
 }
 
 # Hold from the input ports: the top's constraints time an input from the
@@ -517,21 +525,9 @@ proc port_capture_clock_pins {} {
       lappend ports $port
     }
   }
-  set registers [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
-  }
-  set paths [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint \
-    -slack_max [expr {$::env(ECO_PORT_HOLD_PS) + $::env(HOLD_MARGIN)}]]
-  set clock_pins [dict create]
-  foreach path $paths {
-    set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-    if {[dict exists $registers $name]} {
-      dict set clock_pins $name [dict get $registers $name]
-    }
-  }
-  return [dict values $clock_pins]
+  return [capture_clock_pins [find_timing_paths -from $ports -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+    -slack_max [expr {$::env(ECO_PORT_HOLD_PS) + $::env(HOLD_MARGIN)}]]]
 }
 
 rename repair_timing repair_timing_without_boundary
