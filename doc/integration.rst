@@ -266,8 +266,32 @@ fails on every path whose slacks differ by more than 10 ps
 (``ABSTRACT_BOUND_PS``), and ``make abstract-error-bad`` shows it failing
 with a bound of 0 ps and without the partition's Liberty. The table of
 every path is written to ``build/checks/abstract/abstract_error.txt``. The
-release run (run 129) gave the groups in the following table, where the
-error is the slack with the views less the flat slack.
+error is the slack with the views less the flat slack. Run 156, the top
+of the head commit, built on views with the partition's OCV derates
+(``VIEW_OCV=1``), gave the groups in the following table.
+
+============ ======= ======== ============================================ ========== ========== ==============
+Check        Side    Paths    Worst path, flat                             Views      Flat       Error range
+============ ======= ======== ============================================ ========== ========== ==============
+setup, SS    into    12       ``cmd_key[97]`` to ``u_bank3/cmd_key[97]``   +164.1 ps  +187.5 ps  -40.7 to -16.9
+setup, SS    out of  10       ``u_bank2/res_rdata[110]`` to                +27.8 ps   +19.2 ps   +7.3 to +12.5
+                              ``u_core.c_expired[2]``
+hold, FF     into    13       ``bank_rst_n[3]`` to ``u_bank3/rst_n``       +58.6 ps   +57.8 ps   -7.6 to +3.2
+hold, FF     out of  10       ``u_bank1/res_rdata[61]`` to                 +20.5 ps   +21.4 ps   -1.3 to -0.7
+                              ``u_core.c_rdata[189]``
+============ ======= ======== ============================================ ========== ========== ==============
+
+Of the 45 paths, 17 exceed the bound, all setup. The views are
+pessimistic into the partitions because their setup constraints are
+scalars characterised with every input at the 160 ps slew limit. On
+``u_bank3/cmd_key[2]``, driven at 45.3 ps, the slow view takes 35.2 ps of
+setup, the same view written with every input at 45 ps takes 9.6 ps, and
+the flat path from the pin to its register times as 2.3 ps. Out of the
+partitions the views read up to 12.5 ps better than flat on the
+``scan_out`` paths, whose cause was not traced.
+
+The release run (run 129), built on views without the derates, gave the
+groups in the following table.
 
 ============ ======= ======== ============================================ ========== ========== ==============
 Check        Side    Paths    Worst path, flat                             Views      Flat       Error range
