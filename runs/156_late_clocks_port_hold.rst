@@ -47,8 +47,8 @@ The second ECO round now takes two steps of its own:
 
 The first round sets neither variable and runs the same code as before.
 Its database (run 151) was kept: ``make -o`` held it while the stamp of
-the first round changed with ``top_eco.tcl``. That round was not run
-again on bbc9d4f.
+the first round changed with ``top_eco.tcl``. Run 157 (section 4) ran
+that round again.
 
 3. Run 156
 ==========
@@ -87,7 +87,29 @@ top cells (check-levels)                     28,878                   29,113
 Run 155's own checks in the table ran in this session on its sign-off
 outputs, as did its scan, latency and reset simulations, which pass.
 
-4. Open and unchecked
+4. Run 157, further DRC draws and the partition on the same flow
+================================================================
+
+Run 157 ran ``make top-eco`` and ``make top-gds`` on commit 465e5bb, whose
+``top_eco.tcl`` takes the mapping from timing paths to register clock
+pins into one procedure, in the second checkout from run 150's detailed
+route. Both ECO rounds came out byte for byte as runs 151 and 156 (MD5 of
+each database in the excerpts), and ``make top-gds`` then found the
+finish's inputs unchanged by content and kept run 156's finish and GDS.
+The first round of the new script therefore builds run 151's database,
+and ``make`` on the head commit rebuilds run 156.
+
+Two further draws of the top's DRC windows on run 156's GDS (``signoff
+run signoff/exm.toml --only drc --seed 2`` and ``--seed 3``, 2,460 s and
+2,574 s on 4 cores) passed, each on 245 of the 1,224 windows, as the
+whole run's draw did. How far the three draws overlap is not reported.
+
+The partition's whole sign-off run on commit 2c41877 (``signoff run
+signoff/exm_bank.toml``, without ``--record``, so that its figures were
+compared with the record) gave SIGNOFF PASS, 29 classes
+(``runs/signoff_exm_bank.txt``), so that both levels pass on one flow.
+
+5. Open and unchecked
 =====================
 
 The flat hold margin at the input ports is thin: +2.8 ps at
@@ -113,5 +135,4 @@ slew limit accounts for 25.6 ps of the 32.9 ps gap. Views characterised
 at a lower slew would need the top to hold every partition input to that
 lower limit. The error on the ``scan_out`` paths was not diagnosed.
 
-The first ECO round of commit bbc9d4f was not run; no release run from a
-clean checkout has built run 156.
+No release run from a clean checkout has built run 156.

@@ -36,9 +36,12 @@ registers on all 16 directions, idle power, scan shift through every
 chain, latency and reset benches) except the abstract's error, which
 reads 17 of 45 boundary paths over 10 ps. Run 155, the top of the commit
 before, gave SIGNOFF PASS too and missed flat hold by 2.8 ps and the skew
-limit on 1 of 16 directions. No release run from a clean checkout has
-built run 155 or 156: run 156 was made by `make` on the head commit from
-run 155's first ECO round, and release 1.0 stays the last release. Each
+limit on 1 of 16 directions. `make` on the head commit rebuilt both of
+run 156's ECO rounds byte for byte from run 150's detailed route (run
+157), the partition's whole sign-off run on the same flow passed, and two
+further DRC draws on run 156's GDS passed. No release run from a clean
+checkout has built run 155 or 156, and release 1.0 stays the last
+release. Each
 open item is listed in `signoff/pending` with its figure and cause.
 
 ## Targets
@@ -237,10 +240,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   with every input at 45 ps gives 9.6 ps, so the slew limit accounts for
   25.6 ps of the gap. The error on `scan_out` was not diagnosed.
 - No release run from a clean checkout has built run 155 or 156. Run 156
-  was made by `make` on `bbc9d4f` from run 155's first ECO round, whose
-  database `make -o` kept while the round's stamp changed with
-  `top_eco.tcl`; the first round of `bbc9d4f` sets none of the new
-  settings and was not run again. `make views VIEW_RUN=156` wrote and
+  was made by `make` on `bbc9d4f` from run 155's first ECO round, and
+  `make` on `465e5bb` (run 157) rebuilt both ECO rounds byte for byte
+  from run 150's detailed route; the stages before it were rebuilt byte
+  for byte on `dc42b55` (record "Runs 151 to 155"). `make views VIEW_RUN=156` wrote and
   checked run 156's hand-off views.
 - A weakness, not a miss: flat hold at the input ports passes on a thin margin: +2.8 ps at
   `u_core.u_insert.port_data[90]` from `ins_data[90]` (sign-off: +18.3
@@ -251,7 +254,8 @@ Open (each miss is listed in `signoff/pending` with its figure):
   the release run passed no run number; the views of runs 144 and 156
   name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
-  draw: two further draws on run 133, and run 156's own draw).
+  draw: run 156's own draw and two further draws on it, `--seed 2` and
+  `--seed 3`, all clean; how far they overlap is not reported).
 - Top mutants 20, 24, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
   surviving mutants"). `make mutant-proofs`, in CI, proves each equal to
