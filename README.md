@@ -30,7 +30,7 @@ The head commit builds run 156's top (record "Run 156: later clocks at
 the port registers, hold margin at the input ports"), and both levels are
 **signed off**: the top's whole sign-off run gives SIGNOFF PASS with 29
 classes (setup +14.8 ps at SS, hold +8.6 ps), and the partition, run
-144's, gives SIGNOFF PASS as well. The own checks across the levels pass
+144's, gives SIGNOFF PASS as well (its whole run on commit `2c41877`). The own checks across the levels pass
 on run 156 (flat timing in both modes at SS and FF, skew at the port
 registers on all 16 directions, idle power, scan shift through every
 chain, latency and reset benches) except the abstract's error, which
@@ -41,8 +41,8 @@ run 156's ECO rounds byte for byte from run 150's detailed route (run
 157), the partition's whole sign-off run on the same flow passed, and two
 further DRC draws on run 156's GDS passed. No release run from a clean
 checkout has built run 155 or 156, and release 1.0 stays the last
-release. Each
-open item is listed in `signoff/pending` with its figure and cause.
+release. Each open item is listed in `signoff/pending` with its figure
+and cause.
 
 ## Targets
 
