@@ -142,13 +142,20 @@ carry the whole grid, which makes its abstract about 3.6 MB.
 Each Liberty view is written in an OpenROAD session of its own with one
 corner loaded, the level's SDC of mode ``func`` without a driving cell on the
 clock ports, no source latency and the sign-off SPEF of that corner, so that
-every arc starts at the level's clock pin. The top's sessions read the
+every arc starts at the level's clock pin. The clock-to-output tables have
+no clock slew index, so the partition's clock port is driven at the slew
+that the top's bank clock gates deliver on run 156, which is 42 ps at SS,
+30 ps at TT and 24 ps at FF. The top's clock ports see an ideal edge,
+because the chip's clock tree drives them. The top's sessions read the
 partition's hand-off Liberty of the same corner as the timing of the four
-copies, and the single view of the result macros. The partition's Liberty
-views and abstract are the same, below their header, as those under
+copies, and the single view of the result macros. The partition's abstract
+is the same, below its header, as the one under
 ``build/flow/exm/bank_views`` that the top was built and signed off with,
-which ``make top-views`` writes for the top's flow. What the timing views
-leave out is stated in the section on partition abstracts and budgets.
+which ``make top-views`` writes for the top's flow. That flow's Liberty
+views take an ideal clock edge, and their clock-to-output arcs read about
+12 ps short at SS (record "Run 159: clock slew in the partition views").
+What the timing views leave out is stated in the section on partition
+abstracts and budgets.
 
 Sign-off extracts each level once and writes that extraction for SS, TT and
 FF, so the three SPEF files of a level are the same below their header and
@@ -287,8 +294,32 @@ scalars characterised with every input at the 160 ps slew limit. On
 ``u_bank3/cmd_key[2]``, driven at 45.3 ps, the slow view takes 35.2 ps of
 setup, the same view written with every input at 45 ps takes 9.6 ps, and
 the flat path from the pin to its register times as 2.3 ps. Out of the
-partitions the views read up to 12.5 ps better than flat on the
-``scan_out`` paths, whose cause was not traced.
+partitions the views read up to 12.5 ps better than flat. The top's flow
+writes its views with an ideal clock edge at the partition's clock port,
+where the top delivers 42 ps at SS, and the partition's clock buffers are
+then about 11.5 ps faster on every clock-to-output arc. On the ``scan_out``
+paths a further 3.7 ps comes from the check, because the port delays count
+from the register at the mean clock arrival, which the views session
+takes among the top's registers and flat timing among both levels'.
+
+Run 159 wrote the views again with the top's clock slew at each corner, as
+the hand-off views are written, and timed run 156 with them. Its groups
+are given in the following table.
+
+============ ======= ======== ============================================ ========== ========== ==============
+Check        Side    Paths    Worst path, flat                             Views      Flat       Error range
+============ ======= ======== ============================================ ========== ========== ==============
+setup, SS    into    12       ``cmd_key[97]`` to ``u_bank3/cmd_key[97]``   +175.1 ps  +187.5 ps  -29.7 to -5.9
+setup, SS    out of  10       ``u_bank2/res_rdata[110]`` to                +15.7 ps   +19.2 ps   -4.8 to +0.4
+                              ``u_core.c_expired[2]``
+hold, FF     into    13       ``bank_rst_n[3]`` to ``u_bank3/rst_n``       +53.6 ps   +57.8 ps   -12.5 to -1.8
+hold, FF     out of  10       ``u_bank1/res_rdata[61]`` to                 +25.1 ps   +21.4 ps   +3.2 to +3.8
+                              ``u_core.c_rdata[189]``
+============ ======= ======== ============================================ ========== ========== ==============
+
+Of the 45 paths, 13 exceed the bound, and every one of them reads the
+views more pessimistic than flat. Hold out of the partitions reads up to
+3.8 ps optimistic, within the bound, and its cause is not traced.
 
 The release run (run 129), built on views without the derates, gave the
 groups in the following table.

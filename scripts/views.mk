@@ -53,6 +53,13 @@ view_text_files = $(1).lef $(1).v \
   $(foreach mode,$(VIEW_MODES),$(1).$(mode).sdc)
 view_files = $(1).gds $(call view_text_files,$(1))
 
+# The partition's clock port takes the slew that the top's bank clock gates
+# deliver at SS, TT and FF (run 156), in place of an ideal edge, which read
+# its clock-to-output 6 to 12 ps short at SS. The top's clock ports keep the
+# ideal edge, since the chip's clock tree drives them.
+view_clock_slew.exm_bank := slow:42 typical:30 fast:24
+view_clock_slew.exm      :=
+
 view_corner.SS := slow
 view_corner.TT := typical
 view_corner.FF := fast
@@ -81,7 +88,7 @@ endef
 define view_level
 $(VIEW_WORK)/$(1)/sources.stamp: FORCE
 	@mkdir -p $$(@D)/logs $(VIEWS)/$(1)
-	@{ echo 'run $(view_run.$(1)), commit $(VIEW_COMMIT)'; \
+	@{ echo 'run $(view_run.$(1)), commit $(VIEW_COMMIT), clock slew $(view_clock_slew.$(1))'; \
 	   sha256sum $(view_flow.$(1))/6_final.odb $(view_flow.$(1))/6_final.v \
 	     $(view_flow.$(1))/6_final.gds $(view_flow.$(1))/stage.env \
 	     $(foreach corner,$(VIEW_CORNERS),$(view_signoff.$(1))/parasitics/$(corner).spef) \
@@ -125,6 +132,7 @@ $(VIEWS)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(cor
 	      FF) FAST_LIB_FILES="$$(call view_libs,$(1),FAST,FF)" ;; \
 	    esac; \
 	    env VIEW_CORNER=$$$$name VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=0 \
+	      VIEW_CLOCK_SLEW_PS='$(view_clock_slew.$(1))' \
 	      BANK_VIEW_SOURCE=$(view_flow.$(1))/6_final.odb \
 	      BANK_VIEW_SPEF=$(view_signoff.$(1))/parasitics/$$$$corner.spef \
 	      BANK_VIEWS=$(VIEW_WORK)/$(1)/liberty \
@@ -352,6 +360,29 @@ abstract-error-bad:
 
 view-merge-check:
 	tclsh scripts/view_merge_check.tcl tests/cases/view_merge.lib
+
+# ----------------------------------------------------------------------------
+# Clock slew setting on bad values
+# ----------------------------------------------------------------------------
+
+# Each value must stop the view script with its own message before it
+# reads the partition.
+VIEW_SLEW_BAD_CASES := slow:fast=is.not.corner:ps typical:30=names.no.slew.for.the.slow.corner
+
+.PHONY: view-clock-slew-bad
+
+view-clock-slew-bad:
+	mkdir -p $(BUILD)/check_bad
+	for entry in $(VIEW_SLEW_BAD_CASES); do \
+	  value=$${entry%%=*}; message=$$(echo $${entry#*=} | tr . ' '); \
+	  log=$(BUILD)/check_bad/view_slew_$$(echo $$value | tr : _).log; \
+	  ( set -a && . $(BANK)/stage.env && set +a && \
+	    env VIEW_CORNER=slow VIEW_CLOCK_SLEW_PS="$$value" BANK_VIEW_SOURCE=missing.odb \
+	    $(VIEW_OPENROAD) $(SCRIPTS)/top_abstract.tcl ) > $$log 2>&1 \
+	    && { echo "the view script took VIEW_CLOCK_SLEW_PS=$$value"; exit 1; }; \
+	  grep -F "$$message" $$log || { echo "the view script stopped on $$value without its message"; exit 1; }; \
+	done
+	@echo "VIEW CLOCK SLEW BAD PASS: the view script refuses both bad values"
 
 # ----------------------------------------------------------------------------
 # OCV in the partition views

@@ -68,7 +68,7 @@ VIEW_INPUTS := $(BANK_VIEW_SOURCE) $(BANK_VIEW_SPEF) $(BANK)/stage.env \
 POWER_PIN_PIECE := 5.4
 
 $(TOP)/views.stamp: $(BANK_VIEW_SOURCE) $(BANK)/stage.env FORCE
-	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=$(VIEW_OCV))
+	$(call top_stamp,$(VIEW_INPUTS),POWER_PIN_PIECE=$(POWER_PIN_PIECE) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=$(VIEW_OCV) VIEW_CLOCK_SLEW_PS=$(VIEW_CLOCK_SLEW_PS))
 
 # One openroad session per corner. The inputs take half the kit's slew
 # limit, at which their setup constraints are characterised.
@@ -80,10 +80,18 @@ VIEW_INPUT_SLEW_PS := 160
 # 150" and "Runs 151 to 155").
 VIEW_OCV ?= 1
 
+# VIEW_CLOCK_SLEW_PS drives the views' clock port at the slew that the top's
+# bank clock gates deliver (corner:ps pairs), in place of an ideal edge.
+# The top of run 156 was built on views with the ideal edge, whose
+# clock-to-output tables read 6 to 12 ps short at SS (record "Run 159:
+# clock slew in the partition views"). The hand-off views take it.
+VIEW_CLOCK_SLEW_PS ?=
+
 define bank_view
 	mkdir -p $(TOP)/logs $(TOP_VIEWS)
 	set -a && . $(BANK)/stage.env && set +a && \
 	  env VIEW_CORNER=$(1) VIEW_INPUT_SLEW_PS=$(VIEW_INPUT_SLEW_PS) VIEW_OCV=$(VIEW_OCV) \
+	  VIEW_CLOCK_SLEW_PS='$(VIEW_CLOCK_SLEW_PS)' \
 	  BANK_VIEW_SOURCE=$(BANK_VIEW_SOURCE) \
 	  BANK_VIEW_SPEF=$(BANK_VIEW_SPEF) BANK_VIEWS=$(TOP_VIEWS) \
 	  /usr/bin/time -f 'bank view $(1): %e s elapsed, %M KB peak' \

@@ -16,6 +16,29 @@ switch -- $corner {
   default { error "abstract: unknown corner $corner" }
 }
 
+# Clock edge at the clock ports
+#
+# Without the driving cell the clock ports see an ideal edge, and the
+# model's clock-to-output tables have no clock slew index. The partition's
+# clock buffers then read about 12 ps faster at SS than behind the top's
+# bank clock gate, which delivers about 42 ps (abstract-error probe on run
+# 156). VIEW_CLOCK_SLEW_PS gives each corner the slew that the top
+# delivers, as corner:ps pairs. Left empty, the edge stays ideal.
+set clock_slew ""
+if {[info exists ::env(VIEW_CLOCK_SLEW_PS)]} {
+  foreach pair $::env(VIEW_CLOCK_SLEW_PS) {
+    if {![regexp {^(slow|typical|fast):([0-9.]+)$} $pair -> name value]} {
+      error "abstract: VIEW_CLOCK_SLEW_PS item '$pair' is not corner:ps"
+    }
+    if {$name eq $corner} {
+      set clock_slew $value
+    }
+  }
+  if {$::env(VIEW_CLOCK_SLEW_PS) ne "" && $clock_slew eq ""} {
+    error "abstract: VIEW_CLOCK_SLEW_PS names no slew for the $corner corner"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # One corner only
 # ----------------------------------------------------------------------------
@@ -83,6 +106,14 @@ puts "abstract: driving cell kept off [lsort -unique $dropped_clock_ports]"
 if {$pass eq "setup"} {
   set_input_transition $::env(VIEW_INPUT_SLEW_PS) [all_inputs -no_clocks]
   puts "abstract: [llength [lsort -unique $dropped_data_ports]] data inputs driven at $::env(VIEW_INPUT_SLEW_PS) ps of slew in place of the driving cell"
+}
+
+# Clock edge
+if {$clock_slew ne ""} {
+  set_input_transition $clock_slew [get_ports [lsort -unique $dropped_clock_ports]]
+  puts "abstract: clock ports driven at $clock_slew ps of slew"
+} else {
+  puts "abstract: clock ports driven by an ideal edge"
 }
 
 # ----------------------------------------------------------------------------
