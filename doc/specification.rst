@@ -1279,7 +1279,11 @@ the top's port registers spread from 420.2 to 491.9 ps at SS; utilization
 4 and 21 chains (2,023 and 14,791 flops); the latency and reset traffic
 simulations pass on both final netlists. The boundary paths timed with
 the partition's views differ from flat timing by more than 10 ps on 17 of
-45 paths, all setup at SS.
+45 paths, all setup at SS. Run 158, the release run of release 1.1
+(commit 9b054fc), built the same databases from an empty build folder,
+passed sign-off on both levels and gave the same own-check figures. Views
+written with the top's clock slew at the partition's clock port (run 159)
+differ on 13 of the 45 paths, every one on the pessimistic side.
 
 Run 133, the closing commit's top (partition views whose setup
 constraints are characterised at their 160 ps slew limit, tree buffers

@@ -48,7 +48,11 @@ value that is not ``corner:ps`` or that names no slew for its corner
 as before, byte for byte (the slow view of run 156 was written again and
 compared).
 
-The hand-off views of the partition take the setting. The top's flow
+The hand-off views of the partition take the setting. ``make views
+VIEW_RUN=158`` on the head commit wrote them from run 158's databases
+into a folder of their own, and ``views-check`` passed. Their SS table of
+``res_rdata[110]`` starts at 435.8 ps, against 424.3 ps in the views that
+run 158 wrote on commit 9b054fc with the ideal edge. The top's flow
 leaves it empty, since run 156's top was built on the views with the
 ideal edge and the release run rebuilds that top. Flat timing, which
 reads both netlists, is unaffected and passes on run 156.

@@ -26,43 +26,49 @@ both levels and judged them: the partition `exm_bank` is signed off
 (SIGNOFF OPEN, setup -46.9 ps at SS on 3 endpoints and 53 slew pins open).
 Its databases are those of runs 126 and 128, byte for byte in every figure.
 
-The head commit builds run 156's top (record "Run 156: later clocks at
-the port registers, hold margin at the input ports"), and both levels are
-**signed off**: the top's whole sign-off run gives SIGNOFF PASS with 29
-classes (setup +14.8 ps at SS, hold +8.6 ps), and the partition, run
-144's, gives SIGNOFF PASS as well (its whole run on commit `2c41877`). The own checks across the levels pass
-on run 156 (flat timing in both modes at SS and FF, skew at the port
-registers on all 16 directions, idle power, scan shift through every
-chain, latency and reset benches) except the abstract's error, which
-reads 17 of 45 boundary paths over 10 ps. Run 155, the top of the commit
-before, gave SIGNOFF PASS too and missed flat hold by 2.8 ps and the skew
-limit on 1 of 16 directions. `make` on the head commit rebuilt both of
-run 156's ECO rounds byte for byte from run 150's detailed route (run
-157), the partition's whole sign-off run on the same flow passed, and two
-further DRC draws on run 156's GDS passed. No release run from a clean
-checkout has built run 155 or 156, and release 1.0 stays the last
-release. Each open item is listed in `signoff/pending` with its figure
-and cause.
+**Release 1.1** is commit `9b054fc`, and both levels are **signed
+off**. Its release run (run 158, record "Run 158: release run of commit
+9b054fc", `make signoff` from a clean checkout and an empty build folder,
+3 h 24 min) built both levels and gave SIGNOFF PASS on the partition (29
+classes) and on the top (30 classes, setup +14.8 ps at SS, hold +8.6 ps,
+its figures equal to the record in `runs/signoff.csv`). Its databases are
+those of run 144's partition and run 156's top (record "Run 156: later
+clocks at the port registers, hold margin at the input ports"), byte for
+byte but for the GDS's write dates. The own checks across the levels pass
+on it (flat timing in both modes at SS and FF, skew at the port registers
+on all 16 directions, idle power, scan shift through every chain, latency
+and reset benches) except the abstract's error, which reads 17 of 45
+boundary paths over 10 ps, so the release run's own summary ends in
+RELEASE FAIL on that check alone.
+
+The head commit builds the same two levels. It adds the top's clock slew
+at the partition's clock port to the hand-off views (`VIEW_CLOCK_SLEW_PS`,
+record "Run 159: clock slew in the partition views"), which takes the
+abstract's error on run 156 to 13 of 45 paths over 10 ps, every one of
+them pessimistic. The top's flow keeps the ideal clock edge, so that it
+still builds run 156's top. Each open item is listed in `signoff/pending`
+with its figure and cause.
 
 ## Targets
 
-The head column comes from run 156, the top of commit `bbc9d4f` (record
-"Run 156: later clocks at the port registers, hold margin at the input
-ports"): its whole sign-off run on the partition of run 144, and the own
-checks (`make flat-timing`, `check-levels`, `abstract-error`,
-`idle-power` and the netlist simulations) on that run's netlists and SPEF.
+The column of release 1.1 comes from run 158, the release run of commit
+`9b054fc` (record "Run 158: release run of commit 9b054fc"): its sign-off
+runs of both levels, and the own checks (`make flat-timing`,
+`check-levels`, `abstract-error`, `idle-power` and the netlist
+simulations) on their netlists and SPEF. Its databases are those of run
+156's top and run 144's partition.
 
-The release column comes from run 129 on commit `2361101`, and the closing
+The column of release 1.0 comes from run 129 on commit `2361101`, and the closing
 column from run 144, the release run of the closing flow on commit
 `afb16e1` (records "Runs 140 to 147", "Runs 136 to 139", "Runs 129 to 135"
 and "Runs 125 to 128" under `runs/`).
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in every column (runs 013, 126 and 140, byte for
-byte but for the GDS's date).
+partition is the same in every column (runs 013, 126, 140 and 158, byte
+for byte but for the GDS's date).
 
-| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Head commit, run 156 |
+| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Release 1.1, run 158 |
 |---|---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release | as release |
 | Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps | +14.8 ps |
@@ -88,7 +94,7 @@ byte but for the GDS's date).
 | Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists | 4 and 21 chains, 2,023 and 14,791 flops |
 | Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known on the RTL; each reset alone in traffic on both netlists |
 | Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS; top SIGNOFF PASS (29 passed) |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS (29 passed); top SIGNOFF PASS (30 passed) |
 
 ## Closed and open
 
@@ -130,10 +136,11 @@ ways, frozen at `a323897` with changes after freeze, each with its reason;
 the testbenches of both levels, with coverage at 100% and the mutant bars
 met on both levels, in CI; one SDC per mode and level; the partition from
 synthesis to SIGNOFF PASS, rebuilt from an empty build folder; the top from
-the partition's views through every stage to SIGNOFF PASS (run 156), with
+the partition's views through every stage to SIGNOFF PASS (runs 156 and 158), with
 data slew, flat timing and skew at the port registers met; the near-square die; the own simulations and checks,
 each seen failing on a bad input; the hand-off views of both levels (`make
-views`); the release run (`make signoff`) and release 1.0 (run 129).
+views`); the release run (`make signoff`), release 1.0 (run 129) and
+release 1.1 (run 158), whose release run built and signed off both levels.
 
 Changes after the release, with what they gave (record "Runs 129 to 135"):
 
@@ -224,35 +231,33 @@ the later port clocks and the input-port hold margin (run 156).
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The abstract's error: 17 of 45 boundary paths over 10 ps on run 156, all
-  setup at SS. On 12 paths into the partitions (`cmd_key`, `cmd_wdata`,
-  `scan_in`) the views read -40.7 to -16.9 ps, more pessimistic than flat
-  timing, and on 5 `scan_out` paths out of them +11.5 to +12.5 ps; every
-  hold path is within 7.6 ps (run 144, before `VIEW_OCV=1`: 25 of 43, up
-  to +88.4 ps, hold 10.6 to 22.1 ps optimistic). `write_timing_model`
-  sets the SDC's OCV derates aside, which `VIEW_OCV=1` corrects (record
-  "OCV derates in the partition views", `make view-ocv-check`). The setup error
-  into the partitions sits at the views' scalar setup constraints,
-  characterised with every input at the 160 ps slew limit, which makes
-  them pessimistic at pins driven faster: `u_bank3/cmd_key[2]`, driven at
-  45.3 ps, takes 35.2 ps of setup in the slow view, where the flat path
-  from the pin to its register times as 2.3 ps; the same view written
-  with every input at 45 ps gives 9.6 ps, so the slew limit accounts for
-  25.6 ps of the gap. The error on `scan_out` was not diagnosed.
-- No release run from a clean checkout has built run 155 or 156. Run 156
-  was made by `make` on `bbc9d4f` from run 155's first ECO round, and
-  `make` on `465e5bb` (run 157) rebuilt both ECO rounds byte for byte
-  from run 150's detailed route; the stages before it were rebuilt byte
-  for byte on `dc42b55` (record "Runs 151 to 155"). `make views VIEW_RUN=156` wrote and
-  checked run 156's hand-off views.
+- The abstract's error: 17 of 45 boundary paths over 10 ps on run 158
+  (as on run 156), all setup at SS. On 12 paths into the partitions
+  (`cmd_key`, `cmd_wdata`, `scan_in`) the views read -40.7 to -16.9 ps,
+  more pessimistic than flat timing, and on 5 `scan_out` paths out of
+  them +11.5 to +12.5 ps; every hold path is within 7.6 ps. Three changes
+  have aimed at it. `VIEW_OCV=1` writes the partition's OCV derates into
+  the views, which `write_timing_model` sets aside (record "OCV derates
+  in the partition views"). The setup constraints are characterised at
+  the 160 ps slew limit (run 131), and being scalars they are pessimistic
+  at pins driven faster: `u_bank3/cmd_key[2]`, driven at 45.3 ps, takes
+  35.2 ps of setup in the slow view, 9.6 ps in a view written at 45 ps,
+  and 2.3 ps flat. The optimism out of the partitions came from the ideal
+  clock edge at the partition's clock port, which made every
+  clock-to-output arc about 11.5 ps short at SS. Views written with the
+  top's clock slew (run 159) bring it to -4.8 to +0.4 ps and the count to
+  13 of 45, all pessimistic, with hold out of the partitions +3.2 to +3.8
+  ps (not traced). The hand-off views take that setting, and the top's
+  flow does not, since no top has yet been built and signed off on such
+  views.
 - A weakness, not a miss: flat hold at the input ports passes on a thin margin: +2.8 ps at
   `u_core.u_insert.port_data[90]` from `ins_data[90]` (sign-off: +18.3
   ps). The hold repair reached its margin on the placement estimate and
   the reroute took part of it back, and the passes judge hold without the
   port margin.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
-  the release run passed no run number; the views of runs 144 and 156
-  name their runs.
+  the release run passed no run number; the views of runs 144, 156 and
+  158 name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
   `--seed 3`, all clean; how far they overlap is not reported).
