@@ -18,10 +18,10 @@ arc. The port was then driven by an ideal edge. The model's
 clock-to-output tables are indexed by the output load only, so the top
 cannot supply the slew that its bank clock gate delivers, which is 42 ps
 at SS, 30 ps at TT and 24 ps at FF on run 156
-(``scripts/probes/bank_clock_slew.tcl``).
+(``scripts/probes/clock_slew.tcl`` on the top).
 
 The partition alone, timed without derates
-(``scripts/probes/clock_output_slew.tcl``), shows the effect. From an
+(``scripts/probes/clock_slew.tcl``), shows the effect. From an
 ideal edge, ``res_rdata[110]`` falls at 427.2 ps with 7.4 fF, and the slow
 view's table gives 425.4 ps at that load. From a 42 ps edge it falls at
 438.8 ps. Every clock-to-output arc of the slow view is therefore about
