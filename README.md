@@ -249,7 +249,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   13 of 45, all pessimistic, with hold out of the partitions +3.2 to +3.8
   ps (not traced). The hand-off views take that setting, and the top's
   flow does not, since no top has yet been built and signed off on such
-  views.
+  views. Run 160 built a top on them (record "Run 160: top built on views
+  with clock slew"): its second ECO round reached setup -1.2 ps and hold
+  +4.1 ps with 7 slew misses on its own extraction, and it was stopped
+  unfinished.
 - A weakness, not a miss: flat hold at the input ports passes on a thin margin: +2.8 ps at
   `u_core.u_insert.port_data[90]` from `ins_data[90]` (sign-off: +18.3
   ps). The hold repair reached its margin on the placement estimate and
