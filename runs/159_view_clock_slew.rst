@@ -45,8 +45,8 @@ the output delay of ``scan_out[2]`` counts from 1,434.6 ps in one and
 take the top's clock edge without the cell's delay. The script stops on a
 value that is not ``corner:ps`` or that names no slew for its corner
 (``make view-clock-slew-bad``, in CI). Left empty, the views are written
-as before, byte for byte (the slow view of run 156 was written again and
-compared).
+as before, byte for byte (the slow, typical and fast views of run 156 were written
+again with it empty and compared, with their latency files).
 
 The hand-off views of the partition take the setting. ``make views
 VIEW_RUN=158`` on the head commit wrote them from run 158's databases
