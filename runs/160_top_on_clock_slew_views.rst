@@ -52,8 +52,9 @@ stopped, ahead of the hand-off.
 3. Open
 =======
 
-- Run 160 was not finished or signed off. The figures above are the ECO
-  stage's own, on its extraction.
+- Run 160 was not finished or signed off, and no layout picture was
+  drawn, since it has no final DEF. The figures above are the ECO stage's
+  own, on its extraction.
 - The seven registers of ``late_clock_registers.txt`` were chosen on run
   156's tree; in run 160 they were clocked at 500 to 563 ps at SS, so the
   list needs to be chosen again for a top on these views.

@@ -12,7 +12,8 @@ SystemVerilog to GDS on both levels.
 
 <img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 156" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The left picture shows the routed top of run 156, drawn by `make
+The left picture shows the routed top of run 156, whose final DEF run 158
+rebuilt byte for byte, drawn by `make
 floorplan-image` from its final DEF: the four partitions `u_bank0` to
 `u_bank3` with their way macros, the three result macros on the spine, the
 spine's standard cells coloured by kind with fillers and taps left out, and
