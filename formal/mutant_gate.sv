@@ -65,9 +65,12 @@ module mutant_gate
   // the start of zeros is a reset
   logic core_rst;
 
-  exm_reset_sync u_core_reset_sync (
+  exm_reset_sync #(
+    .READY_STAGE (1'b1)
+  ) u_core_reset_sync (
     .clk         (clk),
     .reset_pin_n (rst_n),
+    .reset_next  (),
     .reset       (core_rst)
   );
 

@@ -42,20 +42,28 @@ module exm
   // Reset synchronizers
   // --------------------------------------------------------------------------
 
+  logic core_rst_next;
   logic core_rst;
   logic ring_rst;
 
-  exm_reset_sync u_core_reset_sync (
+  exm_reset_sync #(
+    .READY_STAGE (1'b1)
+  ) u_core_reset_sync (
     .clk         (clk),
     .reset_pin_n (rst_n),
+    .reset_next  (core_rst_next),
     .reset       (core_rst)
   );
 
+  // The ring has no readies, so it leaves reset_next open
+  /* verilator lint_off PINCONNECTEMPTY */
   exm_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .reset_pin_n (ring_rst_n),
+    .reset_next  (),
     .reset       (ring_rst)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // Pipeline core
@@ -104,6 +112,7 @@ module exm
   exm_core u_core (
     .clk                (clk),
     .rst                (core_rst),
+    .rst_next           (core_rst_next),
     .lkp_req_valid      (lkp_req_valid),
     .lkp_req_ready      (lkp_req_ready),
     .lkp_req_key        (lkp_req_key),

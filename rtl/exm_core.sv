@@ -7,6 +7,7 @@ module exm_core
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_next,
 
   // Lookup
   input  logic                 lkp_req_valid,
@@ -100,6 +101,7 @@ module exm_core
 
   // Sweep
   logic       sweep_active;
+  logic       sweep_ready_allow;
   logic       ready_allow;
   logic       clear_issue_request;
   logic [7:0] clear_issue_bucket;
@@ -678,8 +680,12 @@ module exm_core
     .issue_bucket  (clear_issue_bucket),
     .issue_grant   (clear_grant),
     .active        (sweep_active),
-    .ready_allow   (ready_allow)
+    .ready_allow   (sweep_ready_allow)
   );
+
+  // The readies close at the edge at which the core reset is asserted,
+  // since a transfer accepted at that edge would be dropped by it
+  assign ready_allow = sweep_ready_allow && !rst_next;
 
   assign status = {contexts_busy, insert_busy, sweep_active};
 

@@ -5,7 +5,8 @@
 localparam int CLK_PERIOD   = 941;
 localparam int CLK_LOW      = CLK_PERIOD - CLK_PERIOD / 2;
 localparam int RING_PERIOD  = 5000;
-localparam int RESET_CYCLES = 4;
+localparam int CORE_RESET_CYCLES = 5;
+localparam int RING_RESET_CYCLES = 4;
 
 // The odd period of clk is split 471 ps low and 470 ps high. Edge n of clk
 // (n from 1) is at CLK_LOW + (n - 1) * CLK_PERIOD.
@@ -46,15 +47,15 @@ always @(posedge clk)
 always @(posedge ring_clk)
   ring_edge++;
 
-// Releases both resets a quarter period after edge RESET_CYCLES of each clock
+// Releases each reset a quarter period after its minimum length
 task automatic release_resets();
   fork
     begin
-      repeat (RESET_CYCLES) @(posedge clk);
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
       #(CLK_PERIOD / 4) rst_n = 1'b1;
     end
     begin
-      repeat (RESET_CYCLES) @(posedge ring_clk);
+      repeat (RING_RESET_CYCLES) @(posedge ring_clk);
       #(RING_PERIOD / 4) ring_rst_n = 1'b1;
     end
   join

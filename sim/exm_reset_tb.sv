@@ -12,10 +12,10 @@ module exm_reset_tb;
   localparam int RING_CHECKS  = 40;
 
   // The readies rise 268 cycles after the synchronized reset is released,
-  // which is two or three edges after rst_n rises, so they are first
-  // sampled high at edge 271 or 272.
-  localparam int READY_EDGE_FIRST = 271;
-  localparam int READY_EDGE_LAST  = 272;
+  // which is three or four edges after rst_n rises, so they are first
+  // sampled high at edge 272 or 273.
+  localparam int READY_EDGE_FIRST = 272;
+  localparam int READY_EDGE_LAST  = 273;
 
   // ==========================================================================
   // Design
@@ -207,13 +207,13 @@ module exm_reset_tb;
   initial begin
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge clk);
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
         #(CLK_PERIOD / 4) rst_n = 1'b1;
         release_time  = $time;
         core_checking = 1'b1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge ring_clk);
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         #(RING_PERIOD / 4) ring_rst_n = 1'b1;
         ring_checking = 1'b1;
       end
@@ -237,8 +237,8 @@ module exm_reset_tb;
         failures++;
     end
     $display("");
-    $display("reset held for %0d cycles of each clock, sampled from the release of rst_n and ring_rst_n",
-             RESET_CYCLES);
+    $display("reset held for %0d clk and %0d ring_clk cycles, sampled from the release of rst_n and ring_rst_n",
+             CORE_RESET_CYCLES, RING_RESET_CYCLES);
     $display("lkp_req_ready first sampled high at clk edge %0d after rst_n rose, ins_ready at edge %0d",
              ready_cycle, insert_ready_cycle);
     ready_edges = '{ready_cycle, insert_ready_cycle};

@@ -16,12 +16,12 @@ module exm_reset_traffic_tb;
   localparam int MAX_ENTRIES  = 4096;
   localparam int PRINT_LIMIT  = 30;
 
-  // The synchronized core reset acts at the third edge after rst_n falls
-  // and is released two or three edges after it rises. The readies rise in
+  // The synchronized core reset acts at the fourth edge after rst_n falls
+  // and is released three or four edges after it rises. The readies rise in
   // cycle 268 of the sweep that follows.
-  localparam int RESET_ACTS       = 3;
-  localparam int READY_EDGE_FIRST = 270;
-  localparam int READY_EDGE_LAST  = 271;
+  localparam int RESET_ACTS       = 4;
+  localparam int READY_EDGE_FIRST = 271;
+  localparam int READY_EDGE_LAST  = 272;
   localparam int STORED_DONE      = 21;
 
   `include "exm_bench_registers.svh"
@@ -221,7 +221,7 @@ module exm_reset_traffic_tb;
 
   // Responses
   always @(negedge clk) begin
-    if (lkp_rsp_valid === 1'b1 && edge_count > RESET_CYCLES + RESET_ACTS) begin
+    if (lkp_rsp_valid === 1'b1 && edge_count > CORE_RESET_CYCLES + RESET_ACTS) begin
       int tag;
       tag = int'(lkp_rsp_tag);
       if (tag_state[tag] == TAG_DROPPED) begin
@@ -281,7 +281,7 @@ module exm_reset_traffic_tb;
         quiet = 1'b0;
     end
 
-    if (ins_done === 1'b1 && edge_count > RESET_CYCLES + RESET_ACTS) begin
+    if (ins_done === 1'b1 && edge_count > CORE_RESET_CYCLES + RESET_ACTS) begin
       if (!insert_open) begin
         fault(insert_dropped ? "ins_done for an insert that the core reset dropped"
                              : "ins_done with no insert in flight");
@@ -555,8 +555,8 @@ module exm_reset_traffic_tb;
       cycles++;
     end
     readies_low = 1'b0;
-    $display("%s: %0d responses at the two edges before the reset acted, %0d lookups and %0d insert dropped",
-             name, window_responses, dropped_lookups, dropped_inserts);
+    $display("%s: %0d responses at the %0d edges before the reset acted, %0d lookups and %0d insert dropped",
+             name, window_responses, RESET_ACTS - 1, dropped_lookups, dropped_inserts);
     lookup_taken = hold_lookup_tag >= 0 ? tag_accept[hold_lookup_tag] - rise_base : -1;
     insert_taken = insert_accept - rise_base;
     $display("%s: readies first high at edges %0d (lookup) and %0d (insert) after rst_n rose", name,

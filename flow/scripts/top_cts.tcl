@@ -532,17 +532,18 @@ if {[llength $tree_nets]} {
 # Early clock for the core reset
 # ----------------------------------------------------------------------------
 
-# The core reset leaves one synchronizer and reaches the enables of the
-# partition gates and of many register gates, whose clocks arrive well
-# ahead of the registers' own. Run 126's global route missed setup by
-# 75.0 ps from u_core_reset_sync.released to the enable of u_bank_gate1,
-# whose clock led the synchronizer's by 281 ps, and runs 123 and 124 missed
-# by up to 107 ps on the same reset tree. The synchronizer's registers
-# (EARLY_CLOCK_REGISTERS) therefore take their clock through a buffer of
-# their own from the clock net within EARLY_CLOCK_RADIUS_UM whose arrival
-# leads the registers' mean by EARLY_CLOCK_LEAD_PS. Moved to the partition
-# gates' branch, 294 ps earlier, the reset's short paths missed hold by up
-# to 141 ps, so the lead is a part of that.
+# The core reset leaves the ready stage after its synchronizer and reaches
+# the enables of the partition gates and of many register gates, whose
+# clocks arrive well ahead of the registers' own. Run 126's global route
+# missed setup by 75.0 ps from u_core_reset_sync.released to the enable of
+# u_bank_gate1, whose clock led the synchronizer's by 281 ps, and runs 123
+# and 124 missed by up to 107 ps on the same reset tree. The synchronizer's
+# registers and the ready stage (EARLY_CLOCK_REGISTERS) therefore take their
+# clock through a buffer of their own from the clock net within
+# EARLY_CLOCK_RADIUS_UM whose arrival leads the registers' mean by
+# EARLY_CLOCK_LEAD_PS. Moved to the partition gates' branch, 294 ps earlier,
+# the reset's short paths missed hold by up to 141 ps, so the lead is a part
+# of that.
 set early_sinks {}
 foreach inst [$block getInsts] {
   foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
