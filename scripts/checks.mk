@@ -46,7 +46,7 @@ flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
   FLAT_TOP_SPEF=$(if $(FLAT_TOP_SPEFS),$(FLAT_TOP_SPEFS)/$(1).spef) \
   FLAT_BANK_SPEF=$(if $(FLAT_BANK_SPEFS),$(FLAT_BANK_SPEFS)/$(1).spef) \
-  FLAT_SDC=constraints/exm.$(2).sdc
+  FLAT_SDC=constraints/exm.$(2).sdc FLAT_BANK_SDC=constraints/exm_bank.$(2).sdc
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -242,6 +242,10 @@ checks-bad:
 	  $(STA) scripts/flat_timing.tcl > $(BAD)/flat_gates.log 2>&1 \
 	  && { echo "flat_timing passed registers behind closed clock gates"; exit 1; } || true
 	$(call expect_fail,$(BAD)/flat_gates.log,"FAIL clocks/edges" "FLAT TIMING FAIL")
+	env $(call flat_env,SS,func,$(BAD)/flat) FLAT_BANK_SDC=constraints/exm.func.sdc \
+	  $(STA) scripts/flat_timing.tcl > $(BAD)/flat_derate.log 2>&1 \
+	  && { echo "flat_timing passed way macros without their 10% derate"; exit 1; } || true
+	$(call expect_fail,$(BAD)/flat_derate.log,"FAIL derate/macros" "FLAT TIMING FAIL")
 	env $(call flat_env,SS,shift,$(BAD)/flat) FLAT_TOP_NETLIST=$(TOP_FLOW)/1_synth.v FLAT_TOP_SPEF= \
 	  $(STA) scripts/flat_timing.tcl > $(BAD)/flat_tree.log 2>&1 \
 	  && { echo "flat_timing passed a top without its clock tree"; exit 1; } || true

@@ -232,6 +232,7 @@ proc flat_read_parasitics {copies} {
 
 # The top's SDC of the mode is read after the parasitics, with the tree
 # taken as built, so that port delays count from the mean clock arrival.
+# The partition's macro derates follow it.
 proc flat_read_constraints {} {
   set sdc [flat_file FLAT_SDC]
   set ::clock_tree_built 1
@@ -246,11 +247,82 @@ proc flat_read_constraints {} {
     error "$sdc names objects that do not exist: $line"
   }
   set_propagated_clock [all_clocks]
+  flat_read_macro_derates
   if {[array exists ::clock_arrival::chosen]} {
     foreach key [lsort [array names ::clock_arrival::chosen]] {
       lassign [split $key ,] clock pin
       puts "flat: port delays on $clock count from $pin"
     }
+  }
+}
+
+# Macro derates of an SDC, as {edge factor pattern} triples
+proc flat_sdc_macro_derates {sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] "\n"]
+  close $file
+  set derates {}
+  foreach line $lines {
+    if {[regexp {^\s*set_timing_derate\s+(-early|-late)\s+([0-9.]+)\s+-cell_delay\s+\[get_lib_cells\s+(\S+)\]\s*$} \
+           $line -> edge factor pattern]} {
+      lappend derates [list $edge $factor $pattern]
+    }
+  }
+  return $derates
+}
+
+# The macros of the partition carry the derates of the partition's own SDC
+# of the mode, which the top's SDC does not name. Every macro in the flat
+# design must then have 10% early and late, as in its own level's sign-off.
+proc flat_read_macro_derates {} {
+  set bank_sdc [flat_file FLAT_BANK_SDC]
+  set applied [flat_sdc_macro_derates $bank_sdc]
+  foreach derate $applied {
+    lassign $derate edge factor pattern
+    set cells [get_lib_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "$bank_sdc: the derate on $pattern matches no Liberty cell"
+    }
+    set_timing_derate $edge $factor -cell_delay $cells
+  }
+  set derates [concat [flat_sdc_macro_derates [flat_file FLAT_SDC]] $applied]
+
+  set masters {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical]} {
+      continue
+    }
+    set cell [get_property $inst liberty_cell]
+    if {$cell in {"" NULL} || [string match asap7sc7p5t* [get_name [get_property $cell library]]]} {
+      continue
+    }
+    dict incr masters [get_full_name $cell]
+  }
+  set missing {}
+  set given {}
+  dict for {master count} $masters {
+    set early 1.0
+    set late  1.0
+    foreach derate $derates {
+      lassign $derate edge factor pattern
+      if {[string match $pattern $master]} {
+        if {$edge eq "-early"} {
+          set early $factor
+        } else {
+          set late $factor
+        }
+      }
+    }
+    lappend given "[file tail $master] x$count $early/$late"
+    if {$early > 0.90 || $late < 1.10} {
+      lappend missing [file tail $master]
+    }
+  }
+  flat_report derate/macros [expr {[dict size $masters] > 0 && [llength $missing] == 0}] \
+    [string trim "[dict size $masters] macro masters, early/late [join $given {, }]\
+      [expr {[llength $missing] ? "under 10%: $missing" : ""}]"]
+  if {![dict size $masters] || [llength $missing]} {
+    error "the macros are not all derated by 10%"
   }
 }
 

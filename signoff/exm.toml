@@ -96,14 +96,14 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset_sync.u_sync.first_stage"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously at the pin and released through a two-stage synchronizer"
+reason = "rst_n enters clk only through the two-stage synchronizer of u_core_reset_sync, at both edges, and the core reset is its output registered once more"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset_sync.u_sync.first_stage"]
 modes  = ["func"]
-reason = "the ring reset, taken the same way in ring_clk"
+reason = "ring_rst_n enters ring_clk only through the two-stage synchronizer of u_ring_reset_sync, at both edges, whose output is the ring reset"
 
 [[crossing]]
 scheme = "qualified"
