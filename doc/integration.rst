@@ -29,10 +29,11 @@ Port            Requirement                    Note
 =============== ============================== ==================================
 ``clk``         941 ps, 10 ns in scan shift    enters the spine on the south edge
 ``ring_clk``    5 ns, asynchronous to ``clk``  the ring node's own clock
-``rst_n``       low for at least 4 ``clk``     asynchronous at the pin, taken
+``rst_n``       low for at least 5 ``clk``     asynchronous at the pin, taken
                 cycles                         through a two-stage synchronizer
-``ring_rst_n``  low for at least 4             the same, in ``ring_clk``
-                ``ring_clk`` cycles
+                                               and one more register
+``ring_rst_n``  low for at least 4             asynchronous at the pin, taken
+                ``ring_clk`` cycles            through a two-stage synchronizer
 ``scan_en``     0 in mode ``func``             opens every clock gate when 1
 =============== ============================== ==================================
 

@@ -32,9 +32,13 @@ Port             Dir   Width Description
 ``scan_out``     out   21    Scan chain outputs
 ================ ===== ===== ==========================================================
 
-Each reset passes through a two-stage synchronizer in its own clock domain.
-The synchronizer output is the synchronous reset of that domain. A reset must
-be held low for at least four cycles of its own clock.
+Each reset passes through a two-stage synchronizer in its own clock domain,
+at both edges. The ring's synchronizer output is the synchronous reset of the
+ring domain. The core's is registered once more to give the core reset, and
+the readies close from the synchronizer output, so that they are 0 in every
+cycle in which the core reset is asserted. ``rst_n`` must be held low for at
+least five ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk``
+cycles.
 
 The scan chains are assigned as follows. Chains 0 to 15 belong to the bank
 partitions (``scan_in[4b+c]`` is chain ``c`` of bank ``b``), chains 16 to 19
@@ -547,15 +551,18 @@ Ring reset       The ring node returns to idle. Words on ``ring_in_*`` are
                  inserts and registers are not affected.
 ================ ==============================================================
 
-The sweep after a core reset starts in the first cycle in which the
-synchronized core reset is released, which is two or three ``clk`` edges after
-``rst_n`` rises at the pin. Counted from that cycle, ``lkp_req_ready`` and
+The sweep after a core reset starts in the first cycle in which the core
+reset is released, which is three or four ``clk`` edges after ``rst_n`` rises
+at the pin. Counted from that cycle, ``lkp_req_ready`` and
 ``ins_ready`` rise in cycle 268. A ring frame may enter in the first cycle
 after a ring reset ends.
 
-The reset is taken through the same synchronizer when ``rst_n`` falls, so
-the readies stay 1 for up to three ``clk`` edges after ``rst_n`` goes low at
-the pin, and a transfer accepted then is dropped by the reset.
+When ``rst_n`` falls, the core reset acts at the fourth ``clk`` edge after
+``rst_n`` goes low at the pin, and both readies are 0 from the third edge.
+A transfer can therefore still be accepted at the first three edges. It is
+dropped by the reset, unless it is answered before the reset acts, as an
+insert whose pattern is above 4 is with ``ins_done`` and ``ins_full`` in
+its cycle 1.
 
 Bank partition ports
 ====================

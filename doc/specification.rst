@@ -315,7 +315,10 @@ further crossing of the reset state is used, because a synchronized reset flag
 would still race the request.
 
 Every flip-flop that has a reset uses a synchronous one. ``rst_n`` and
-``ring_rst_n`` each pass a two-stage synchronizer in their own domain. The top
+``ring_rst_n`` each pass a two-stage synchronizer in their own domain. The
+core reset is the synchronizer output registered once more, so that
+``lkp_req_ready`` and ``ins_ready``, which are registers, can close from the
+synchronizer output at the edge at which the core reset is asserted. The top
 drives each partition's ``rst_n`` from a register of its own, placed beside
 that partition's clock gate and kept from merging with the other three in
 synthesis.
@@ -736,8 +739,9 @@ and the netlist runs use Verilator 5.046. The way and result macros are
 simulated with plain-write models written for these runs. Like the kit's
 model, their read port is unknown after a cycle without an access.
 
-The reset simulation holds ``rst_n`` and ``ring_rst_n`` low for four cycles
-of their own clocks, the minimum that the interface reference allows. Every
+The reset simulation holds ``rst_n`` low for five ``clk`` cycles and
+``ring_rst_n`` for four ``ring_clk`` cycles, the minimum that the interface
+reference allows. Every
 input is idle, ``clk`` runs at 941 ps and ``ring_clk`` at 5 ns. From the
 release of each reset, the outputs are sampled at every falling edge for
 300 ``clk`` cycles. The judged outputs are those that qualify a transfer or
@@ -763,21 +767,21 @@ bank its reset register, its clock gate enable, the command operation that
 the top drives to it, and every partition register that has a reset (the
 operation flags of B1 to B4, the macro enables, the read flags of every way
 and the ``res_*`` registers). The readies must also stay low through the
-clearing sweep and be first sampled high at edge 271 or 272 after ``rst_n``
+clearing sweep and be first sampled high at edge 272 or 273 after ``rst_n``
 rises.
 
-The results on the RTL of commit b271ab4 are listed in the following table.
+The results on the RTL of commit 87a4c29 are listed in the following table.
 
 ================================== ======== ================ ===============
 Group                              Signals  Samples each     Unknown samples
 ================================== ======== ================ ===============
-Control outputs on ``clk``         5        317              0
-Ring outputs                       2        56               0
-Partition side, four banks         80       317              0
-Response fields and ``scan_out``   5        317              0, not judged
+Control outputs on ``clk``         5        316              0
+Ring outputs                       2        57               0
+Partition side, four banks         80       316              0
+Response fields and ``scan_out``   5        316              0, not judged
 ================================== ======== ================ ===============
 
-Both readies were first sampled high at edge 271 after ``rst_n`` rose.
+Both readies were first sampled high at edge 272 after ``rst_n`` rose.
 
 The latency simulation reads only points that both levels keep, so one
 bench runs on the RTL (``make sim-latency``, Icarus) and on the final
@@ -826,8 +830,8 @@ netlists, are listed in the following table.
 ============ ======================================= ===========================================
 Reset        Condition                               Outcome
 ============ ======================================= ===========================================
-Core, 1      15 lookups and an insert in flight,     no response or ``ins_done`` from the third
-             279 cycles low, ring read and a frame   edge, readies high at edge 270, held lookup
+Core, 1      15 lookups and an insert in flight,     no response or ``ins_done`` from the fourth
+             279 cycles low, ring read and a frame   edge, readies high at edge 271, held lookup
              for the next node during the reset,     misses, insert done in cycle 21 and found,
              STATUS read in the first ring cycle     status 2 and 0, hop count lowered, STATUS
              after it                                0x0001, AGE_UNIT 0x03E8, CONTROL 0
@@ -914,8 +918,8 @@ The following is not covered or is known to be weak.
   netlists after reset is not among these targets.
 - The reset simulation keeps every input idle and applies both resets
   together. The reset traffic simulation applies each alone, at one phase
-  of its clock, so only the two-edge release of the core reset's
-  synchronizer is exercised (readies at edge 270, never 271), and only the
+  of its clock, so only the release of the core reset three edges after
+  ``rst_n`` rises is exercised (readies at edge 271, never 272), and only the
   performed outcome of a ring write in flight occurred. The partition's
   reset alone is left to the partition testbench, since no register or port
   of ``exm`` resets one bank on its own.
