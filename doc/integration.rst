@@ -4,7 +4,7 @@ Villena-EXM integration notes
 
 .. sectnum::
 
-Villena-EXM is delivered as one hardened top ``exm`` of 354.24 x 330.48 um,
+Villena-EXM is delivered as one hardened top ``exm`` of 352.08 x 330.48 um,
 which holds four copies of the hardened partition ``exm_bank`` (131.76 x
 157.68 um). The chip carries two matchers, one per packet pipeline, chained on
 one register ring. This note states what the chip integration needs at the
@@ -97,10 +97,10 @@ take ``VIEW_RUN``, which is ``unrecorded`` unless given), and
 ``VIEW_COMMIT`` names the commit (the checkout's short hash unless given).
 The sign-off extraction is read from ``SIGNOFF_OUT_BANK`` and
 ``SIGNOFF_OUT_TOP`` (``build/signoff/exm_bank`` and ``build/signoff/exm``).
-The views of this hand-off were written by the release run (run 129,
-commit 2361101), from its partition and its top and their whole sign-off
-runs. The files of each level are listed in the following
-table.
+The views of this hand-off are those that ``make views VIEW_RUN=158`` writes
+on this checkout from the databases and sign-off runs of release 1.1's
+release run (run 158), so each names run 158 and the checkout's commit. The
+files of each level are listed in the following table.
 
 =============================== =============================== ==========================================
 Partition ``exm_bank``          Top ``exm``                     Contents

@@ -265,7 +265,8 @@ Addressing and forwarding
 -------------------------
 
 A word on ``ring_in_*`` in ``ring_clk`` cycle ``c`` leaves on ``ring_out_*`` in
-cycle ``c + 10``, valid and data alike. A node acts only on a pending frame.
+cycle ``c + 10``, valid and data alike. ``ring_out_data`` is 0 while
+``ring_out_valid`` is 0. A node acts only on a pending frame.
 If the hop count is not zero, the node forwards the frame with the hop count
 decremented by one. If it is zero, the node performs the access and forwards
 the frame with the status set, and for a read with word 2 replaced by the
@@ -288,10 +289,11 @@ register                                      3      0 for a read, write data
 Reserved operation                            3      unchanged
 ============================================= ====== ===============================
 
-Register accesses are performed during a clearing sweep. An access whose
-status is 2 has not changed any register. The registers live in the ``clk``
-domain, and a write takes effect within 12 ``ring_clk`` cycles of its header
-entering the node.
+During a core reset every read and write gets status 2, whatever its
+address. Register accesses are performed during a clearing sweep. An access
+whose status is 2 has not changed any register. The registers live in the
+``clk`` domain, and a write takes effect within 12 ``ring_clk`` cycles of its
+header entering the node.
 
 Registers
 =========
@@ -303,8 +305,9 @@ alone changes no register. The register map is given in the following table.
 Address     Name           Type Reset       Description
 =========== ============== ==== =========== ===================================================
 0x00        STATUS         RO   --          [0] clearing sweep pending or running, [1] insert
-                                            in flight, [2] any lookup context in use
-0x01        CONTROL        RW   0x0000      [0] clear request, set by writing 1
+                                            in flight, [2] any lookup context in use,
+                                            [15:3] read 0
+0x01        CONTROL        RW   0x0000      [0] clear request, set by writing 1, [15:1] read 0
 0x02        PATTERN_EN     RW   0x0000      [3:0] enable of patterns 1 to 4, [15:4] read 0
 0x03        AGE_UNIT       RW   0x03E8      Age ticks per age unit; 0 is taken as 1
 0x04        SCAN_IVL_LO    RW   see below   Cycles between scanner reads, bits 15:0
@@ -317,8 +320,8 @@ Address     Name           Type Reset       Description
 0x18-0x1E   MASK2_0..6     RW   0xFFFF      Staged mask of pattern 2
 0x20-0x26   MASK3_0..6     RW   0xFFFF      Staged mask of pattern 3
 0x28-0x2E   MASK4_0..6     RW   0xFFFF      Staged mask of pattern 4
-0x30-0x3F   SEED0_0..3 ..  RW   seed table  Staged seed of bank b, word w at 0x30 + 4b + w
-            SEED3_0..3
+0x30-0x3F   SEED0_0..3 ..  RW   seed table  Staged seed of bank b, word w at 0x30 + 4b + w,
+            SEED3_0..3                      bits 16w+15:16w
 0x80-0x89   PROBES0..4     RO   0           Lookup probes of pattern p, replays included,
                                             32 bits at 0x80 + 2p
 0x90-0x99   HITS0..4       RO   0           Lookups answered with a hit on pattern p, 32 bits
@@ -337,7 +340,9 @@ Address     Name           Type Reset       Description
                                             for answered hits only
 0xAE        EXPIRED        RO   0           Expired entries invalidated by the aging scanner,
                                             with or without a corrected error
-0xB0        CONSUMED       RO   0           One-shot entries invalidated after a hit
+0xB0        CONSUMED       RO   0           One-shot entries invalidated after a hit, also
+                                            when a double error in the result answers the
+                                            lookup as a miss
 =========== ============== ==== =========== ===================================================
 
 For mask word 6 only bits 7:0 are stored; bits 15:8 read as 0. The reset value
@@ -348,7 +353,10 @@ CONTROL[0] is set by a ring write of 1 and returns to 0 in the cycle in which
 the readies rise at the end of the sweep. Writing 0 has no effect, and
 writing 1 while it reads 1 starts no second sweep. CONTROL reads 0 after a
 core reset, while STATUS[0] reads 1 for the sweep that follows the reset.
-STATUS[1] is 1 from the acceptance edge of an insert to its ``ins_done``.
+Outside a core reset, STATUS[0] is 1 in exactly the cycles in which a sweep
+holds the readies at 0. STATUS[1] is 1 from cycle 0 of an insert through the
+cycle of its ``ins_done``. STATUS[2] is 1 from cycle 0 of a lookup through
+the cycle before its response.
 
 Each counter is 32 bits wide and wraps. One holding register, reset to 0,
 serves all counters. Reading the low word of a counter at its even address
@@ -360,11 +368,12 @@ ECC test control
 ----------------
 
 ECC_WAY and ECC_RESULT inject errors for test. A flip bit that is set arms the
-injection. Both registers are sampled in cycle 0 of each insert, counted from
-its acceptance. If that insert is stored, its way word (ECC_WAY) or result
-word (ECC_RESULT) is written with the sampled armed bits inverted after the
-check bits are computed, and the flip bits of that register read 0 from the
-cycle after ``ins_done``. An insert answered with ``ins_full`` leaves the flips
+injection. Both registers are sampled at edge 1 of each insert, counted from
+its acceptance, so an insert uses the values that they hold in cycle 0. If
+that insert is stored, its way word (ECC_WAY) or result word (ECC_RESULT) is
+written with the sampled armed bits inverted after the check bits are
+computed, and the flip bits of that register read 0 from the cycle after
+``ins_done``. An insert answered with ``ins_full`` leaves the flips
 armed, and the insert read always probes the true key. Two armed bits that are
 different give a double error, and two equal ones cancel. Bit indices beyond
 the word are ignored.
@@ -399,11 +408,14 @@ entry that is past its expiry but has not been removed by the scanner yet
 still hits.
 
 An uncontended exact hit is answered with ``lkp_rsp_valid`` at 1 in cycle 11,
-whichever bank holds the entry. Each further pattern that a lookup tries adds
-at least 9 cycles. A probe that finds one of its four buckets locked is issued
-again with the same pattern. ``lkp_req_ready`` is 0 while all 16 lookup
-contexts are in use, during a core reset, and during a clearing sweep (see
-`Staging and the clearing sweep`_).
+whichever bank holds the entry. A miss is answered in the cycle in which a hit
+on its last probe would be, so in cycle 11 for a lookup that probes pattern 0
+alone. Each further pattern that a lookup tries adds at least 9 cycles. A
+probe that finds one of its four buckets locked is issued again with the same
+pattern. ``lkp_req_ready`` is 0 while all 16 lookup contexts are in use,
+during a core reset, and during a clearing sweep (see `Staging and the
+clearing sweep`_). It rises in the cycle in which the response that frees a
+context is driven.
 
 One-shot entries
 ----------------
@@ -451,6 +463,18 @@ expired when the age counter minus its stamp, modulo 2048, lies between 1 and
 bank reported in error: the corrected word for a single error and the invalid
 word for a double error. Where several banks need a write at one position,
 the scanner writes the lowest-numbered one and reads the position again.
+
+A new AGE_UNIT applies to the unit in progress, which ends at the first tick
+at which its count of ticks reaches the new value, so at the next tick when
+the value was lowered to the count or below. A new SCAN_IVL applies to the
+interval in progress, so the next read is due as soon as the cycles counted
+reach it.
+
+A scanner pass, 256 x ``WAYS`` positions of at least SCAN_IVL cycles each,
+must take fewer than 1,023 age units. Otherwise an entry that expires just
+after the scanner has read its position is never seen expired, and it counts
+as live again from 1,024 units past its stamp. The registers accept values
+that break this limit.
 
 ECC errors
 ----------
@@ -516,7 +540,7 @@ Mask or seed write in the cycle in which the sweep  The value stays staged until
 copies the staged values                            that takes effect in an earlier cycle of the drain,
                                                     even the one just before the copy, is copied by this
                                                     sweep.
-Ring write of ECC_WAY or ECC_RESULT while an        The insert uses the value sampled in its cycle 0. If
+Ring write of ECC_WAY or ECC_RESULT while an        The insert uses the value held in its cycle 0. If
 insert is in flight                                 that value armed a flip of the register and the insert
                                                     is stored, the register's flip bits read 0 from the
                                                     cycle after ``ins_done``, flips written since included.
@@ -546,6 +570,8 @@ Ring reset       The ring node returns to idle. Words on ``ring_in_*`` are
                  count as idle cycles, so the first word taken after the
                  reset is a header. ``ring_out_valid`` falls in the third
                  ``ring_clk`` cycle after ``ring_rst_n`` goes low at the pin.
+                 The words due in the two cycles before ``ring_out_valid``
+                 falls leave as forwarded.
                  Frames in the node are lost, and an access already passed to
                  the ``clk`` domain may or may not be performed. Lookups,
                  inserts and registers are not affected.

@@ -120,8 +120,16 @@ Priority  Requester
 ========= ======================================================================
 
 Writes that hold locks are issued in the order in which their locks were
-taken. The guaranteed share of priority 3 bounds the wait of the insert and
-the scanner at about 8 slots whatever the lookup load.
+taken.
+
+An insert read that has waited 8 cycles is passed only by writes that hold a
+lock. No read is issued while these writes are, so all their locks are taken
+by the time the first of them is released, and a release does not free an
+entry for a take at the same edge. The table of 8 locks therefore allows at
+most 8 such writes, and an insert read waits at most 16 slots (8 cycles, then
+8 writes) whatever the lookup load. A scanner read can also be passed by one
+insert read of priority 3, so it waits at most 17 slots. A clearing sweep
+stops the scanner and is not counted.
 
 Locks and replay
 ================
@@ -1084,9 +1092,8 @@ simulations.
   the ports cannot show, and the chains exist only in the netlist, which is
   left to the scan shift simulation.
 - AGE_UNIT changed in mid-unit and SCAN_IVL changed while an interval runs.
-  Neither this specification nor the interface reference says whether the
-  new value applies to the unit or interval in progress, so a test would
-  only fix the RTL's present choice.
+  No test has been written for the outcome that the interface reference
+  gives (section "Aging").
 - The partition's ``res_*`` holding their value while its clock is stopped.
   In RTL a register without a clock edge cannot change, so the check has
   meaning only on a netlist, and the top reads ``res_*`` only in the answer
@@ -1447,42 +1454,17 @@ The following weaknesses of the RTL are known and are not removed.
   ``ring_clk`` cycle, or two when the acknowledge's synchronizer resolves
   at the first edge. The handshake has no formal proof.
 
-The implementation leaves the following misses, each with its figure in
-the README and in the pending list. Run 122's sign-off run closed the
-top's hold at every corner, gate-level simulation, RTL match, routing and
-the scan port buffers, and left setup (-30.0 ps at SS), slew on 16 pins,
-clock slew on 5 pins at TT, and, in the own checks, flat hold out of
-``u_bank3`` (-10.5 ps at FF) and the skew across the levels beside
-``u_bank3`` open. With the clock gates at the leaves of the top's tree,
-the registers spread over 59 ps at SS on the estimate (95 ps before) and
-70 ps on the extraction. The ECO's full reroute moves the repaired setup
-by 60 ps or more, and in runs 123 and 124 the core reset's buffer tree,
-from one synchronous reset register across the whole spine, decided the
-setup after routing. The items below give the history of each.
+Both levels are signed off in release 1.1, whose release run (run 158)
+gave SIGNOFF PASS on the partition and on the top. The items below remain
+open, each in the pending list with its figure and cause.
 
-- In run 113 the partition clocks arrived 40 to 170 ps after the top's
-  balance point, because the branches to the partition gates were slow
-  (a port net of 96 ps slew, 38 ps a branch stage, 75 ps in the gate). The
-  skew across the levels and a flat hold miss of 4.3 ps at FF followed. Run
-  114's tree ends the gates 4 to 15 ps behind their target; the checks
-  across levels have not yet been run on it.
-- The top's own tree takes 433 ps at SS in run 113 and 478.5 ps in run 114,
-  since the tree builder balances the gated subtrees against the ungated
-  flops with delay buffers at the root. Hold repair put a buffer on nearly
-  every scan input (5,695 and 7,357), because the chains are stitched by
-  placement before the tree and neighbours sit on different branches.
-- The idle power was 16.5% of full load at TT in run 113, above the 15%
-  bound, with the top's configuration registers and counters ungated. Run
-  114 gates them; the ratio has not yet been measured on it.
-- Global placement of run 114's netlist diverged at every density with the
-  placer's default step coefficient. At 0.90 the placer stopped the
-  divergence, but cells packed to 86% of the free area above the north end
-  of the gap between the middle and east result macros, and detailed
-  routing did not converge there: 23 violations stayed, within 2 um of the
-  two macros, where the gap is 5.78 um on the present spine against 6.32 um
-  on run 113's. With a maximum step coefficient of 1.02, placement at 0.80
-  converges and the window holds 67% cells (run 115); its detailed route
-  has not yet run.
-- Three RTL registers only ever load a constant bit, and synthesis replaces
-  them by the constant, which the RTL match of sign-off does not pair.
-
+- The error of the partition's abstract (``abstract_error``). Boundary paths
+  timed with the partition's views differ from flat timing by more than
+  10 ps on 17 of 45 paths in the release run, all setup at SS. The
+  integration notes give the causes (section "Error of the abstract").
+- The top's surviving mutants 20, 24, 28 and 97 (``mutant_survivors``),
+  which show no effect at the ports. ``make mutant-proofs`` proves each
+  equal to the design in a harness of the units that it changes (section
+  "Coverage and mutants").
+- The hand-off views of release 1.0 (``release_views``), which name their
+  run as ``unrecorded`` because its release run passed no run number.
