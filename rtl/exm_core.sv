@@ -743,4 +743,10 @@ module exm_core
   a_mask_static: assert property (@(posedge clk)
     !reset_seen || rst || $past(rst) || cfg_mask == $past(cfg_mask) || ($past(clear_apply) && !pipeline_busy));
 
+  // No transfer is taken at an edge at which the core reset is asserted
+  a_no_lookup_in_reset: assert property (@(posedge clk)
+    !reset_seen || !rst || !(lkp_req_valid && lkp_req_ready));
+  a_no_insert_in_reset: assert property (@(posedge clk)
+    !reset_seen || !rst || !(ins_valid && ins_ready));
+
 endmodule

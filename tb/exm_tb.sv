@@ -34,9 +34,13 @@ module exm_tb;
   // ring_out_valid is 0 from the third edge after ring_rst_n falls.
   localparam int      RESET_SYNC_EDGES = 3;
 
-  // The readies rise in cycle 268 after the synchronized core reset is
-  // released, two or three edges after rst_n rises
-  localparam int      RESET_READY_EDGE = 271;
+  // The core reset acts one edge after the readies close, so a response or
+  // ins_done may still come out on the fourth edge after rst_n falls
+  localparam int      RESET_OUT_EDGES  = 4;
+
+  // The readies rise in cycle 268 after the core reset is released, three or
+  // four edges after rst_n rises
+  localparam int      RESET_READY_EDGE = 272;
 
   // Allowed beyond the 256 clearing writes of a clear request for the last
   // one to merge
@@ -990,14 +994,14 @@ module exm_tb;
 
     // Responses and insert completion
     if (lkp_rsp_valid) begin
-      if (core_in_reset && cycle > reset_fall + RESET_SYNC_EDGES)
+      if (core_in_reset && cycle > reset_fall + RESET_OUT_EDGES)
         fail($sformatf("response with tag %h during core reset", lkp_rsp_tag));
       take_response(lkp_rsp_tag, lkp_rsp_hit, lkp_rsp_pattern, lkp_rsp_result);
     end
     if (ins_done) begin
       if (!insert_busy)
         fail("ins_done with no insert in flight");
-      else if (core_in_reset && cycle > reset_fall + RESET_SYNC_EDGES)
+      else if (core_in_reset && cycle > reset_fall + RESET_OUT_EDGES)
         fail("ins_done during core reset");
       else
         finish_insert(ins_full);
@@ -1636,6 +1640,10 @@ module exm_tb;
   task automatic core_reset_assert();
     @(negedge clk);
     #0.2;
+    core_reset_fall();
+  endtask
+
+  task automatic core_reset_fall();
     rst_n = 1'b0;
     reset_fall = cycle;
     core_in_reset = 1'b1;
@@ -2464,6 +2472,84 @@ module exm_tb;
     insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 10), -1, 0);
     wait_quiet();
     check_counters();
+  endtask
+
+  // Queues topped up, so lkp_req_valid and ins_valid stay 1
+  task automatic offer_cycles(input int count);
+    repeat (count) begin
+      while (lookup_queue.size() < 8)
+        void'(push_lookup(fresh_key()));
+      while (insert_queue.size() < 2)
+        push_insert(insert_word(fresh_key(), $urandom(), 0, 1'b0, 200));
+      @(negedge clk);
+    end
+  endtask
+
+  // rst_n falls at six phases after a rising edge of clk, and ins_ready is
+  // steered to rise 1 to 5 edges after the fall, from the insert latency
+  // just measured. lkp_req_ready stays 1 with free contexts. A transfer at
+  // an edge that samples the core reset fails the core's own assertions.
+  task automatic core_reset_phases();
+    real              phases [6] = '{0.01, 0.2, 0.4, 0.6, 0.8, 0.99};
+    int               resets;
+    int               lookup_open;
+    int               insert_open;
+    logic [KEY_W-1:0] key;
+
+    resets = 0;
+    lookup_open = 0;
+    insert_open = 0;
+    foreach (phases[index]) begin
+      for (int lead = 1; lead <= 5; lead++) begin
+        longint done;
+        longint fall;
+
+        // Next rise of ins_ready
+        offer_cycles(1);
+        done = insert_done_edge;
+        while (insert_done_edge == done)
+          offer_cycles(1);
+        while (!(insert_busy && insert_accepted > insert_done_edge))
+          offer_cycles(1);
+        fall = insert_accepted + last_insert_cycles + 2 - lead;
+        if (cycle >= fall) begin
+          fail($sformatf("bench: insert of %0d cycles too short to place rst_n %0d edges ahead", last_insert_cycles,
+                         lead));
+          continue;
+        end
+        while (cycle < fall - 1)
+          offer_cycles(1);
+
+        // Reset at the chosen phase
+        @(posedge clk);
+        #(phases[index] * period_ns);
+        core_reset_fall();
+        wait_cycles(2);
+        core_reset_release();
+        resets++;
+        if (last_lookup_accept == fall + RESET_SYNC_EDGES)
+          lookup_open++;
+        if (last_insert_accept == fall + RESET_SYNC_EDGES)
+          insert_open++;
+        wait_block_end(SWEEP_CYCLES + 2 * SWEEP_SLACK);
+        wait_quiet();
+      end
+    end
+
+    // A port left shut up to the last open edge would make the case vacuous
+    if (lookup_open == 0 || insert_open == 0)
+      fail($sformatf("bench: of %0d core resets, %0d took a lookup and %0d an insert on the last open edge", resets,
+                     lookup_open, insert_open));
+    $display("core reset phases: %0d resets, lookup taken on the last open edge in %0d, insert in %0d", resets,
+             lookup_open, insert_open);
+
+    // Nothing outstanding, and both ports work
+    if (pending_lookups.size() != 0 || insert_busy || inserts_finished != inserts_queued)
+      fail($sformatf("after the core resets: %0d lookups outstanding, insert busy %b, %0d of %0d inserts finished",
+                     pending_lookups.size(), insert_busy, inserts_finished, inserts_queued));
+    key = fresh_key();
+    insert_now(insert_word(key, 32'h600D_0002, 0, 1'b0, 200));
+    expect_hit(key, 1'b1);
   endtask
 
   // ==========================================================================
@@ -3856,6 +3942,7 @@ module exm_tb;
   initial begin
     wait (bench_started);
     if (test_name == "core_reset") begin
+      core_reset_phases();
       test_core_reset();
       test_finished = 1'b1;
     end
