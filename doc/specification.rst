@@ -635,8 +635,11 @@ workload      stated load, one lookup in eight through all five probes, one-shot
 latency       hash vectors, exact hit and fallback hit in each bank, miss chain,
               ``ins_done`` cycles, a full bucket under 16 seed sets
 idle          ring frames and aging running with no lookups
-core_reset    core reset in mid-traffic, status 2, first access after the sweep,
-              reset with a write in the partition pipeline
+core_reset    30 core resets with ``rst_n`` falling at six phases of ``clk`` and
+              both ports offered in every cycle (no transfer taken at an edge
+              that samples the core reset), core reset in mid-traffic, status
+              2, first access after the sweep, reset with a write in the
+              partition pipeline
 ring_reset    ring reset in mid-traffic, lost frames, a frame on the first edge
 table_full    every way of one bucket in every bank, full, update in place,
               refused patterns, every result read back
@@ -1102,6 +1105,12 @@ simulations.
   bursts are not shown to fill the lock table.
 - An insert into four full buckets while the scanner frees a way, and a
   lookup of a word that the scanner repairs.
+- A transfer taken at an edge that samples the core reset, on a netlist.
+  The core_reset run catches it by two assertions of ``exm_core``, which
+  the netlists do not carry, since the ports show only that the transfer is
+  dropped, as the interface reference allows. In its 30 resets the insert
+  port was open at the last edge before the core reset in 6, and the phase
+  of the fall of ``rst_n`` changes nothing in RTL simulation.
 
 The idle run uses SCAN_IVL 1024 and an age tick every 2,000 cycles, so its
 activity errs high.
