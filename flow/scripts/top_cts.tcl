@@ -546,7 +546,7 @@ if {[llength $tree_nets]} {
 # of that.
 set early_sinks {}
 foreach inst [$block getInsts] {
-  foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+  foreach pattern [split $::env(EARLY_CLOCK_REGISTERS) ,] {
     if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
       lappend early_sinks [$inst findITerm CLK]
     }

@@ -319,6 +319,16 @@ four, within the node's margin. Every top assertion waits for a reset
 seen at three edges, since the reset synchronizers hold power-up values
 for two. Synthesis drops the assertions.
 
+A third change followed for a test that showed a lookup or an insert
+taken at the edge at which the core reset is first sampled, and then
+dropped (commits `87a4c29` and `754fc84`). Both readies were registers
+that the reset cleared only at that edge. The core reset is now the
+synchronizer output registered once more, and the readies close from the
+synchronizer output, so they are 0 in every cycle of the core reset. The
+core reset acts and ends one edge later than before, and `rst_n` must be
+low for five `clk` cycles. The ring reset and the partition's RTL are
+unchanged.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
