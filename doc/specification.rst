@@ -1048,7 +1048,7 @@ counts none of the package, since it calls the package only from constant
 functions.
 
 The top's survivors show no effect at the ports. Two leave a partition
-clock gate open (20, 24): the gate is already open whenever a bank is in
+clock gate open (21, 25): the gate is already open whenever a bank is in
 reset, since the sweep that follows every core reset holds it open, and
 the partition's answers are read only in their answer cycle. One reloads
 the insert word's key and pattern in every state (28), from registers that
@@ -1058,7 +1058,7 @@ cycle but the take cycle (97), which gives the same value in the two
 cycles that read it, because the node's fields change only at ``ring_clk``
 edges and these are more than four clk cycles apart. ``make mutant-proofs`` proves each of the four equal to
 the design in a harness of the units that it changes (SymbiYosys,
-k-induction): 20 and 24 wherever the core reads the bank, 97 at every
+k-induction): 21 and 25 wherever the core reads the bank, 97 at every
 output of the ring target and register block while ring_clk edges are at
 least four clk cycles apart, and 28 up to the bank commands, with one
 assumption on the lock table. The run record "Proofs of the top's
@@ -1471,7 +1471,7 @@ open, each in the pending list with its figure and cause.
   timed with the partition's views differ from flat timing by more than
   10 ps on 17 of 45 paths in the release run, all setup at SS. The
   integration notes give the causes (section "Error of the abstract").
-- The top's surviving mutants 20, 24, 28 and 97 (``mutant_survivors``),
+- The top's surviving mutants 21, 25, 28 and 97 (``mutant_survivors``),
   which show no effect at the ports. ``make mutant-proofs`` proves each
   equal to the design in a harness of the units that it changes (section
   "Coverage and mutants").

@@ -1,5 +1,5 @@
 // ============================================================================
-// mutant_gate.sv : bank clock gate left open, mutants 20 and 24
+// mutant_gate.sv : bank clock gate left open, mutants 21 and 25
 // ============================================================================
 
 module mutant_gate
@@ -61,13 +61,12 @@ module mutant_gate
     .clk (clk)
   );
 
-  // The core reset comes through its synchronizer, as at the top, so that
-  // the start of zeros is a reset
+  // The core reset comes through its synchronizer, so that the start of
+  // zeros is a reset. The top's ready stage is left out, because from zeros
+  // it would start released, and it only delays the reset by a cycle.
   logic core_rst;
 
-  exm_reset_sync #(
-    .READY_STAGE (1'b1)
-  ) u_core_reset_sync (
+  exm_reset_sync u_core_reset_sync (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .reset_next  (),

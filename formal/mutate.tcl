@@ -60,7 +60,7 @@ set table {
     if (state == BUILD) begin
       word_data[119:108] <= {age + {3'd0, port_lifetime}, port_oneshot};}
   }
-  20 {
+  21 {
     gates exm_bank_gates
     {  assign bank_gate_enable = bank_clock_enable | ~bank_rst_n | {BANKS{core_rst}};}
     {  assign bank_gate_enable = bank_clock_enable | (~bank_rst_n ^ 4'b0010) | {BANKS{core_rst}};}
@@ -70,7 +70,7 @@ set table {
     {  assign bank_gate_enable = bank_clock_enable | ~bank_rst_n | {BANKS{core_rst}};}
     {  assign bank_gate_enable = (bank_clock_enable & 4'b1101) | ~bank_rst_n | {BANKS{core_rst}};}
   }
-  24 {
+  25 {
     gates exm_bank_gates
     {  exm_clock_gate u_bank_gate3 (
     .clk         (clk),

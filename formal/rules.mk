@@ -5,7 +5,7 @@
 .PHONY: mutant-proofs mutant-proofs-bad formal-sources
 
 FORMAL        := build/formal
-MUTANT_PROOFS := 20 24 28 97
+MUTANT_PROOFS := 21 25 28 97
 
 # Mutated copies, from formal/mutate.tcl, and the ICG cell wrapper that the
 # gate proofs share with the simulations
@@ -31,19 +31,19 @@ endef
 # Every proof that the project claims, each of which must end PASS
 mutant-proofs: formal-sources
 	rm -f $(FORMAL)/proofs.txt
-	$(call formal_task,20,proof,$(FORMAL)/proofs.txt)
-	$(call formal_task,24,proof,$(FORMAL)/proofs.txt)
+	$(call formal_task,21,proof,$(FORMAL)/proofs.txt)
+	$(call formal_task,25,proof,$(FORMAL)/proofs.txt)
 	$(call formal_task,28,proof,$(FORMAL)/proofs.txt)
 	$(call formal_task,97,proof,$(FORMAL)/proofs.txt)
 	test $$(grep -c ': PASS ' $(FORMAL)/proofs.txt) -eq $(words $(MUTANT_PROOFS))
 	@echo "MUTANT PROOFS PASS: $(MUTANT_PROOFS)"
 
-# The harnesses of 97 and 20 on a change that the design does see: mutant
+# The harnesses of 97 and 21 on a change that the design does see: mutant
 # 105, which the bench catches, and a gate that stays closed for bank 1's
 # own operations. Each proof must end FAIL with a counterexample.
 mutant-proofs-bad: formal-sources
 	rm -f $(FORMAL)/bad.txt
 	$(call formal_task,97,bad,$(FORMAL)/bad.txt)
-	$(call formal_task,20,bad,$(FORMAL)/bad.txt)
+	$(call formal_task,21,bad,$(FORMAL)/bad.txt)
 	test $$(grep -c ': FAIL ' $(FORMAL)/bad.txt) -eq 2
 	@echo "MUTANT PROOFS FAIL ON BAD INPUTS AS THEY SHOULD"

@@ -175,3 +175,23 @@ Mutant Before                    After
 97     survivor, harness lost    proved equal at every output of the ring target and register
                                  block, for ring_clk edges at least four clk cycles apart
 ====== ========================= ===============================================================
+
+Renumbered gate mutants
+=======================
+
+The core reset's ready stage (commit 87a4c29) adds lines to
+``rtl/exm.sv``, and the same draw on commit 0f0254d numbers the two gate
+mutants 21 and 25. The other survivors and mutant 105 keep their numbers:
+
+.. code-block:: text
+
+   survivor 21 (all): rtl/exm.sv:284: bit 1 of '~bank_rst_n' inverted, in the logic of bank_gate_enable
+   survivor 25 (all): rtl/exm_clock_gate.sv:12: u_bank0.scan_en inverted at pin SE of u_bank_gate3.u_icg
+
+Their harnesses are now ``mutant_21.sby`` and ``mutant_25.sby``. The gate
+harness keeps the synchronizer output as the core reset, without the
+ready stage, because the proof starts from zeros and the stage would
+start released. ``make mutant-proofs`` gave PASS for 21, 25, 28 and 97
+(59, 43, 26 and 12 s), and ``make mutant-proofs-bad`` FAIL for both bad
+tasks, as it must.
+

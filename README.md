@@ -265,11 +265,11 @@ Open (each miss is listed in `signoff/pending` with its figure):
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
   `--seed 3`, all clean; how far they overlap is not reported).
-- Top mutants 20, 24, 28 and 97 still survive the bench, and no test can
+- Top mutants 21, 25, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
   surviving mutants"). `make mutant-proofs`, in CI, proves each equal to
   the design by k-induction (SymbiYosys) in a harness that holds the
-  original and the mutated unit side by side: 20 and 24 (bank 1's and
+  original and the mutated unit side by side: 21 and 25 (bank 1's and
   bank 3's clock gate left open) wherever the core reads the bank, through
   core logic that the harness writes again; 97 at every output of the ring
   target and register block while ring_clk edges are at least four clk
@@ -386,7 +386,7 @@ targets:
 | `make flat-timing`, `check-levels`, `idle-power`, `checks-bad` | the own checks across both levels, after the sign-off runs |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
 | `make model` | reference model self-tests and both Murphi models (rumur), outside CI |
-| `make mutant-proofs`, `mutant-proofs-bad` | the equivalence proofs of top mutants 20, 24, 28 and 97 (logs under `build/formal`), and two of the harnesses on changes that they must catch |
+| `make mutant-proofs`, `mutant-proofs-bad` | the equivalence proofs of top mutants 21, 25, 28 and 97 (logs under `build/formal`), and two of the harnesses on changes that they must catch |
 | `make image`, `route-image`, `top-route-image`, `floorplan-image` | the layout pictures under `runs/` |
 | `make top-correlation` | the worst 20 ends of the top's extracted detailed route with their slack on the global route's estimate |
 
