@@ -362,8 +362,8 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
 # 155, record "Runs 151 to 155").
 # The round also clocks the top's registers that launch into the
 # partitions with the most skew later, by a buffer of their own
-# (late_clock_registers.txt: check-levels on run 155 read up to 54.2 ps
-# against 47), and gives the registers behind input ports the hold margin
+# (late_clock_registers.txt, chosen on the first round of run 161, where
+# check-levels read up to 47.5 ps against 47), and gives the registers behind input ports the hold margin
 # that flat timing of both levels asks for (ECO_PORT_HOLD_PS: -2.8 ps at
 # FF in shift mode on run 155, where sign-off read +13.5 ps).
 TOP_ECO2_SETTINGS := ECO_REROUTE=all ECO_GUIDES=keep SETUP_MARGIN=10 HOLD_MARGIN=10 \
