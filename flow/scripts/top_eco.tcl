@@ -367,6 +367,39 @@ proc routed_signal_nets {} {
   return $count
 }
 
+# Nets that the detailed route left without wires. In run 161's second
+# round the late clock net of eight registers got no guide from the
+# incremental global route and no wire, while the router reported no
+# violation. A plain global route on that database routed that net alone
+# (20 um), so it is run here, and the router, which still holds every
+# other route, routes the new guides.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc route_unrouted_nets {args} {
+  set nets [unrouted_nets]
+  if {![llength $nets]} {
+    return
+  }
+  puts "eco: [llength $nets] nets without wires after the detailed route: [lmap net $nets {$net getName}]"
+  global_route_once
+  detailed_route_once {*}$args
+  set nets [unrouted_nets]
+  if {[llength $nets]} {
+    error "eco: [llength $nets] nets still without wires: [lmap net $nets {$net getName}]"
+  }
+}
+
 rename detailed_route detailed_route_once
 proc detailed_route {args} {
   if {$::env(ECO_GUIDES) ni {new keep}} {
@@ -385,11 +418,13 @@ proc detailed_route {args} {
     global_route_once -congestion_report_file [file join $::env(REPORTS) ${::stage}_congestion_full.rpt]
   }
   detailed_route_once {*}$args
+  route_unrouted_nets {*}$args
   for {set pass 1} {$pass <= $::routed_passes} {incr pass} {
     if {![routed_pass $pass]} {
       break
     }
     detailed_route_once {*}$args
+    route_unrouted_nets {*}$args
   }
 }
 
