@@ -855,9 +855,8 @@ Ring, 2      write passed to the ``clk`` domain      performed (either outcome i
                                                      other registers unchanged
 ============ ======================================= ===========================================
 
-In all, 1,190 lookups were answered and 83 inserts done on the RTL, and
-1,188 lookups on the netlists, whose process order at falling edges shifts
-the traffic by a few cycles.
+In all, 1,192 lookups were answered and 83 inserts done, on the RTL and on
+the final netlists of run 161.
 
 The scan simulation shifts 4,096 cycles of a pseudo-random pattern into
 every chain with ``scan_en`` at 1, which opens every clock gate, and with
@@ -1156,7 +1155,9 @@ the copy's instance path, which joins each boundary net across the
 partition pin. The top's SDC of the mode is read next, with the clock tree
 taken as built, so the clocks, the uncertainties, the 5% derates and the
 10% on the result macros are those of sign-off, and every clock is
-propagated.
+propagated. The partition's SDC of the mode then gives the way macros
+their 10%, and the run stops when any macro of the flat design lacks 10%
+early and late (item ``derate/macros``).
 
 The run stops before timing when a copy is still a macro, when an instance
 has no Liberty cell (taps, fillers and decaps aside), when a SPEF that is

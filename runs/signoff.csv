@@ -18,22 +18,22 @@ exm,bench_miss_chain_cycles,47
 exm,bench_workload_from_ns,7881.82
 exm,bench_workload_replays,1
 exm,bench_workload_to_ns,12413.7
-exm,cell_area_um2,4800.3
+exm,cell_area_um2,4825.27
 exm,core_area_um2,113425
 exm,die_area_um2,116355
 exm,exact_hit_cycles_spread,0
 exm,exact_hit_cycles_worst,11
 exm,excepted_endpoints,258
 exm,exceptions,16
-exm,hold_slack_ns,0.008556
+exm,hold_slack_ns,0.005064
 exm,max_delays_ns,10.941
 exm,multicycles,3
 exm,period_ns,0.941
-exm,power_mw,268.662
-exm,setup_slack_ns,0.014836
-exm,synth_cells,22148
-exm,timed_endpoints,31116
-exm,wire_length_um,496977
+exm,power_mw,268.267
+exm,setup_slack_ns,0.021525
+exm,synth_cells,22207
+exm,timed_endpoints,31072
+exm,wire_length_um,444355
 exm_bank,bench_workload_from_ns,1296.29
 exm_bank,bench_workload_to_ns,19758.7
 exm_bank,cell_area_um2,2221.16

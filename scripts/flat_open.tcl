@@ -292,8 +292,10 @@ proc flat_read_macro_derates {} {
     if {[get_property $inst is_hierarchical]} {
       continue
     }
+    # A partition read as its view carries its own derates
     set cell [get_property $inst liberty_cell]
-    if {$cell in {"" NULL} || [string match asap7sc7p5t* [get_name [get_property $cell library]]]} {
+    if {$cell in {"" NULL} || [string match asap7sc7p5t* [get_name [get_property $cell library]]]
+        || [get_name $cell] eq "exm_bank"} {
       continue
     }
     dict incr masters [get_full_name $cell]

@@ -10,10 +10,9 @@ lock logic, inserts, consume, aging, counters, the register ring and the
 translation results. It is built in ASAP7 at 1.0625 GHz (941 ps) from
 SystemVerilog to GDS on both levels.
 
-<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 156" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
+<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 161" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The left picture shows the routed top of run 156, whose final DEF run 158
-rebuilt byte for byte, drawn by `make
+The left picture shows the routed top of run 161, drawn by `make
 floorplan-image` from its final DEF: the four partitions `u_bank0` to
 `u_bank3` with their way macros, the three result macros on the spine, the
 spine's standard cells coloured by kind with fillers and taps left out, and
@@ -42,13 +41,25 @@ and reset benches) except the abstract's error, which reads 17 of 45
 boundary paths over 10 ps, so the release run's own summary ends in
 RELEASE FAIL on that check alone.
 
-The head commit builds the same two levels. It adds the top's clock slew
-at the partition's clock port to the hand-off views (`VIEW_CLOCK_SLEW_PS`,
-record "Run 159: clock slew in the partition views"), which takes the
-abstract's error on run 156 to 13 of 45 paths over 10 ps, every one of
-them pessimistic. The top's flow keeps the ideal clock edge, so that it
-still builds run 156's top. Each open item is listed in `signoff/pending`
-with its figure and cause.
+The head commit mends the readies in the first cycle of a core reset: the
+core reset is the synchronizer output registered once more, and the
+readies close from the synchronizer output, so no transfer is taken while
+the core is in reset. It also times the way macros at their 10% derate in
+every flat session. Its top is run 161 (record "Run 161: top with the core
+reset's ready stage"), built from synthesis on an empty build folder with
+the flow of commit `c183804`, with the partition of release 1.1 byte for
+byte. Both levels pass sign-off (SIGNOFF PASS; the top's setup +21.5 ps at
+SS and hold +5.1 ps), and the own checks pass but two: the skew at the
+port registers misses by 0.3 ps (47.3 ps out of `u_bank3` at SS), and the
+abstract's error reads 11 of 44 paths over 10 ps, all pessimistic.
+The head has had no release run from a clean checkout.
+
+The hand-off views take the top's clock slew at the partition's clock port
+(`VIEW_CLOCK_SLEW_PS`, record "Run 159: clock slew in the partition
+views"), which takes the abstract's error on run 156 to 13 of 45 paths over
+10 ps, every one of them pessimistic. The top's flow keeps the ideal clock
+edge. Each open item is listed in `signoff/pending` with its figure and
+cause.
 
 ## Targets
 
@@ -59,43 +70,45 @@ runs of both levels, and the own checks (`make flat-timing`,
 simulations) on their netlists and SPEF. Its databases are those of run
 156's top and run 144's partition.
 
-The column of release 1.0 comes from run 129 on commit `2361101`, and the closing
-column from run 144, the release run of the closing flow on commit
-`afb16e1` (records "Runs 140 to 147", "Runs 136 to 139", "Runs 129 to 135"
-and "Runs 125 to 128" under `runs/`).
+The head's column comes from run 161 (record "Run 161: top with the core
+reset's ready stage"), with the flow of commit `c183804`: the sign-off runs of both
+levels and the same own checks on their netlists and SPEF, with the flat
+sessions timing the way macros at their 10% derate. The figures of
+release 1.0 (run 129) and of the closing commit (run 144) are in their
+records and in this file's history.
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in every column (runs 013, 126, 140 and 158, byte
-for byte but for the GDS's date).
+partition is the same in both columns (runs 013, 126, 140, 158 and 161,
+byte for byte but for the GDS's date).
 
-| Target | Specification | Release 1.0, run 129 | Closing commit, run 144 | Release 1.1, run 158 |
-|---|---|---|---|---|
-| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release | as release |
-| Core clock at SS, top | 941 ps, setup slack at least 0 | -46.9 ps on 3 endpoints (missed) | +13.2 ps | +14.8 ps |
-| Hold, both modes | at least 0 at every corner | partition +6.2 ps; top +2.9 ps | top +7.5 ps | top +8.6 ps |
-| Flat timing across both levels | setup and hold met | setup -82.2 ps into `u_bank3`, hold -8.5 ps out of it (missed) | setup -66.9 ps into `u_bank1` behind a slow input pin; hold -4.3 ps at FF in shift mode from input ports (missed) | met: setup +12.4 ps at SS, hold +2.8 ps at FF in shift mode |
-| Clock skew at port registers across levels | at most 47 ps | missed on 8 of 16, up to 87.4 ps | missed on 15 of 16, up to 98.0 ps (run 136: 4 of 16, up to 71.1 ps) | met on 16 of 16, at most 37.9 ps |
-| Data slew | at most the Liberty limits | 53 pins over 320 ps, worst 828.6 ps (missed) | 17 pins over, worst 739.7 ps against 160 ps at a partition input (missed) | met |
-| Clock slew at TT | at most 60 ps | met | met (at most 60 ps) | met |
-| Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 | 0.6229 |
-| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
-| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
-| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | as release | as release |
-| Testbench mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants PASS |
-| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release | as release |
-| Gate-level simulation | every run from every start | every run of both netlists | every run of both netlists | sign-off gatesim PASS, 24 items |
-| Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release | as release |
-| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 28,796 placed | 22,148 at synthesis, 29,266 placed | 22,148 at synthesis, 29,113 placed |
-| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release | as release |
-| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release | as release |
-| SLVT share | at most 35% | partition 10.4%, top 4.5%, all 8.5% | top 4.4%, all 8.4% | top 4.6%, all 8.5% |
-| Static IR drop | 0.4% partition, 1.6% top | partition 0.24%; top VDD 0.57%, VSS 1.17% | top worst 0.78% | sign-off ir PASS |
-| Idle to load power, standard cells | at most 15% | 10.4% at TT, 13.4% at SS | 10.3% at TT, 13.3% at SS | 9.9% at TT, 13.0% at SS |
-| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,791 flops, on run 144's netlists | 4 and 21 chains, 2,023 and 14,791 flops |
-| Reset, four-state | no unknown control output | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known; each reset alone in traffic on the RTL and both netlists | 87 signals known on the RTL; each reset alone in traffic on both netlists |
-| Routing, DRC, LVS | clean | clean; top DRC on the 245 of 1,224 windows that the deck drew | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS; top SIGNOFF OPEN (slack, electrical) | partition PASS; top not signed off: electrical open, and the release run's verdict SIGNOFF FAIL on two stale pending rows and the record | partition PASS (29 passed); top SIGNOFF PASS (30 passed) |
+| Target | Specification | Release 1.1, run 158 | Head, run 161 |
+|---|---|---|---|
+| Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release 1.1 |
+| Core clock at SS, top | 941 ps, setup slack at least 0 | +14.8 ps | +21.5 ps |
+| Hold, both modes | at least 0 at every corner | top +8.6 ps | top +5.1 ps |
+| Flat timing across both levels | setup and hold met | met: setup +12.4 ps at SS, hold +2.8 ps at FF in shift mode | met: setup +12.3 ps at SS, with the way macros at 10%; hold +5.1 ps at FF |
+| Clock skew at port registers across levels | at most 47 ps | met on 16 of 16, at most 37.9 ps | missed on 1 of 16: 47.3 ps at SS out of `u_bank3` on 3 pairs (FF 37.0 ps) |
+| Data slew | at most the Liberty limits | met | met |
+| Clock slew at TT | at most 60 ps | met | met |
+| Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 |
+| Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
+| Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
+| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | sign-off coverage PASS |
+| Testbench mutants, top | 26 of 30, 14 of 20 in control | sign-off mutants PASS | sign-off mutants PASS |
+| Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release 1.1 |
+| Gate-level simulation | every run from every start | sign-off gatesim PASS, 24 items | sign-off gatesim PASS, 24 items |
+| Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release 1.1 |
+| Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 29,113 placed | 22,207 at synthesis, 29,492 placed |
+| Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release 1.1 |
+| Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release 1.1 |
+| SLVT share | at most 35% | top 4.6%, all 8.5% | top 4.8%, all 8.6% |
+| Static IR drop | 0.4% partition, 1.6% top | sign-off ir PASS | sign-off ir PASS (top 0.78%) |
+| Idle to load power, standard cells | at most 15% | 9.9% at TT, 13.0% at SS | 10.0% at TT, 13.1% at SS |
+| Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,792 flops |
+| Reset, four-state | no unknown control output | 87 signals known on the RTL; each reset alone in traffic on both netlists | 87 signals known on the RTL; each reset alone in traffic on the RTL and both netlists; no transfer taken in a core reset |
+| Routing, DRC, LVS | clean | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 passed); top SIGNOFF PASS (30 passed) | partition PASS (29 passed); top SIGNOFF PASS (29 passed, its figures recorded) |
 
 ## Closed and open
 
@@ -137,8 +150,9 @@ ways, frozen at `a323897` with changes after freeze, each with its reason;
 the testbenches of both levels, with coverage at 100% and the mutant bars
 met on both levels, in CI; one SDC per mode and level; the partition from
 synthesis to SIGNOFF PASS, rebuilt from an empty build folder; the top from
-the partition's views through every stage to SIGNOFF PASS (runs 156 and 158), with
-data slew, flat timing and skew at the port registers met; the near-square die; the own simulations and checks,
+the partition's views through every stage to SIGNOFF PASS (runs 156 and 158, with
+data slew, flat timing and skew at the port registers met, and run 161 with the
+core reset's ready stage); the near-square die; the own simulations and checks,
 each seen failing on a bad input; the hand-off views of both levels (`make
 views`); the release run (`make signoff`), release 1.0 (run 129) and
 release 1.1 (run 158), whose release run built and signed off both levels.
@@ -230,41 +244,57 @@ registers and the passes on the route's own extraction (run 155:
 electrical passes); flat timing and the skew at the port registers, with
 the later port clocks and the input-port hold margin (run 156).
 
+Closed since release 1.1 (record "Run 161: top with the core reset's
+ready stage"): no port takes a transfer while the core is in reset, shown
+by the testbench's core resets at six phases of `clk` with both ports
+offered in every cycle, which failed on release 1.1's RTL; flat timing
+with the way macros at their 10% derate in every session (setup +12.3 ps
+at SS, hold +5.1 ps at FF); the top rebuilt from synthesis and signed off
+(SIGNOFF PASS, setup +21.5 ps, hold +5.1 ps), with idle power, scan, the
+netlist simulations and gate-level simulation passing on it.
+
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The abstract's error: 17 of 45 boundary paths over 10 ps on run 158
-  (as on run 156), all setup at SS. On 12 paths into the partitions
-  (`cmd_key`, `cmd_wdata`, `scan_in`) the views read -40.7 to -16.9 ps,
-  more pessimistic than flat timing, and on 5 `scan_out` paths out of
-  them +11.5 to +12.5 ps; every hold path is within 7.6 ps. Three changes
-  have aimed at it. `VIEW_OCV=1` writes the partition's OCV derates into
-  the views, which `write_timing_model` sets aside (record "OCV derates
-  in the partition views"). The setup constraints are characterised at
-  the 160 ps slew limit (run 131), and being scalars they are pessimistic
-  at pins driven faster: `u_bank3/cmd_key[2]`, driven at 45.3 ps, takes
-  35.2 ps of setup in the slow view, 9.6 ps in a view written at 45 ps,
-  and 2.3 ps flat. The optimism out of the partitions came from the ideal
-  clock edge at the partition's clock port, which made every
-  clock-to-output arc about 11.5 ps short at SS. Views written with the
-  top's clock slew (run 159) bring it to -4.8 to +0.4 ps and the count to
-  13 of 45, all pessimistic, with hold out of the partitions +3.2 to +3.8
-  ps (not traced). The hand-off views take that setting, and the top's
-  flow does not, since no top has yet been built and signed off on such
-  views. Run 160 built a top on them (record "Run 160: top built on views
-  with clock slew"): its second ECO round reached setup -1.2 ps and hold
-  +4.1 ps with 7 slew misses on its own extraction, and it was stopped
-  unfinished.
-- A weakness, not a miss: flat hold at the input ports passes on a thin margin: +2.8 ps at
-  `u_core.u_insert.port_data[90]` from `ins_data[90]` (sign-off: +18.3
-  ps). The hold repair reached its margin on the placement estimate and
-  the reroute took part of it back, and the passes judge hold without the
-  port margin.
+- The skew at the port registers misses on run 161 by 0.3 ps: 47.3 ps at
+  SS out of `u_bank3` against 47, on 3 of its 163 pairs (into
+  `u_core.c_rdata[471]`, `[487]` and `[396]`); FF reads 37.0 ps and every
+  other direction is met. `u_bank3`'s registers are clocked at 421 to 432
+  ps and these top registers at 469 to 470 ps, since the partition gates'
+  branches end 10 ps early (bank 3) to 16 ps late (bank 2) on the taps of
+  the root delay chain. The second ECO round's late clocks delay registers
+  that launch into a partition, and none clocks a capture register
+  earlier. On the first round's database the same check read 47.5 ps into
+  `u_bank2` as well, which the 20 late clock registers chosen there closed.
+- The abstract's error: 11 of 44 boundary paths over 10 ps on run 161, all
+  setup at SS into the partitions (`cmd_key`, `scan_in`) and all
+  pessimistic, -35.1 to -12.3 ps; every other path is within +9.8 ps
+  (release 1.1, run 158: 17 of 45, with 5 `scan_out` paths optimistic by
+  up to 12.5 ps). Three changes have aimed at it. `VIEW_OCV=1` writes the
+  partition's OCV derates into the views, which `write_timing_model` sets
+  aside (record "OCV derates in the partition views"). The setup
+  constraints are characterised at the 160 ps slew limit (run 131), and
+  being scalars they are pessimistic at pins driven faster:
+  `u_bank3/cmd_key[2]`, driven at 45.3 ps, takes 35.2 ps of setup in the
+  slow view, 9.6 ps in a view written at 45 ps, and 2.3 ps flat (run
+  158). The optimism out of the partitions came from the ideal clock edge
+  at the partition's clock port, which made every clock-to-output arc
+  about 11.5 ps short at SS. Views written with the top's clock slew (run
+  159) brought run 156's count to 13 of 45, all pessimistic. The hand-off
+  views take that setting, and the top's flow does not, since no top has
+  been built and signed off on such views. Run 160 built a top on them
+  (record "Run 160: top built on views with clock slew"): its second ECO
+  round reached setup -1.2 ps and hold +4.1 ps with 7 slew misses on its
+  own extraction, and it was stopped unfinished.
+- A weakness, not a miss: the top's hold margin is +5.1 ps at FF
+  (`u_regs.mask_staged[72]` to `[78]`), in sign-off and in flat timing
+  alike, against +8.6 ps in release 1.1.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
-  the release run passed no run number; the views of runs 144, 156 and
-  158 name their runs.
+  the release run passed no run number; the views of runs 144, 156, 158
+  and 161 name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
-  `--seed 3`, all clean; how far they overlap is not reported).
+  `--seed 3`, all clean, and run 161's own draw, clean; how far they
+  overlap is not reported).
 - Top mutants 21, 25, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
   surviving mutants"). `make mutant-proofs`, in CI, proves each equal to
