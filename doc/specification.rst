@@ -1465,13 +1465,18 @@ The following weaknesses of the RTL are known and are not removed.
   at the first edge. The handshake has no formal proof.
 
 Both levels are signed off in release 1.1, whose release run (run 158)
-gave SIGNOFF PASS on the partition and on the top. The items below remain
-open, each in the pending list with its figure and cause.
+gave SIGNOFF PASS on the partition and on the top, and in run 161, the top
+with the core reset's ready stage. The items below remain open, each in
+the pending list with its figure and cause.
 
+- The clock skew at the port registers out of ``u_bank3`` on run 161
+  (``level_skew``): 47.3 ps at SS against 47 ps on 3 pairs, because the
+  partition gates' branches end up to 16 ps from their target.
 - The error of the partition's abstract (``abstract_error``). Boundary paths
   timed with the partition's views differ from flat timing by more than
-  10 ps on 17 of 45 paths in the release run, all setup at SS. The
-  integration notes give the causes (section "Error of the abstract").
+  10 ps on 11 of 44 paths on run 161, all setup at SS into the partitions
+  and all pessimistic. The integration notes give the causes (section
+  "Error of the abstract").
 - The top's surviving mutants 21, 25, 28 and 97 (``mutant_survivors``),
   which show no effect at the ports. ``make mutant-proofs`` proves each
   equal to the design in a harness of the units that it changes (section

@@ -251,7 +251,10 @@ offered in every cycle, which failed on release 1.1's RTL; flat timing
 with the way macros at their 10% derate in every session (setup +12.3 ps
 at SS, hold +5.1 ps at FF); the top rebuilt from synthesis and signed off
 (SIGNOFF PASS, setup +21.5 ps, hold +5.1 ps), with idle power, scan, the
-netlist simulations and gate-level simulation passing on it.
+netlist simulations and gate-level simulation passing on it. The second
+ECO round's late clock list of release 1.1's top (runs 156 and 158) stays
+beside the flow as `flow/exm/late_clock_registers_run156.txt`, which the
+flow no longer reads; it runs at commit `9b054fc`.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
