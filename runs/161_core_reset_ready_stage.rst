@@ -76,8 +76,12 @@ so no further pass ran.
 ``signoff run signoff/exm.toml --record`` on the final database gave
 SIGNOFF PASS with 29 classes (setup +21.5 ps at SS, hold +5.1 ps, DRC on
 245 of the 1,224 windows, clean) and wrote the top's figures to
-``runs/signoff.csv``. The partition's run gave SIGNOFF PASS with 29
-classes, its record equal. The mutant draw of the new RTL numbers the two
+``runs/signoff.csv``. A second whole run on the same database, with the
+new figures in place, gave SIGNOFF PASS with 30 classes, its 37 recorded
+figures equal. The partition's run gave SIGNOFF PASS with 29 classes, its
+record equal. ``make views VIEW_RUN=161`` wrote the hand-off views of both
+levels (views-check PASS), and ``make checks-bad`` passed, its new case
+failing ``derate/macros`` with the top's SDC given as the partition's. The mutant draw of the new RTL numbers the two
 surviving gate mutants 21 and 25 (record "Proofs of the top's surviving
 mutants").
 

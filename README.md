@@ -49,7 +49,8 @@ every flat session. Its top is run 161 (record "Run 161: top with the core
 reset's ready stage"), built from synthesis on an empty build folder with
 the flow of commit `c183804`, with the partition of release 1.1 byte for
 byte. Both levels pass sign-off (SIGNOFF PASS; the top's setup +21.5 ps at
-SS and hold +5.1 ps), and the own checks pass but two: the skew at the
+SS and hold +5.1 ps, 30 classes with its record equal on a second whole
+run), and the own checks pass but two: the skew at the
 port registers misses by 0.3 ps (47.3 ps out of `u_bank3` at SS), and the
 abstract's error reads 11 of 44 paths over 10 ps, all pessimistic.
 The head has had no release run from a clean checkout.
@@ -108,7 +109,7 @@ byte for byte but for the GDS's date).
 | Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,792 flops |
 | Reset, four-state | no unknown control output | 87 signals known on the RTL; each reset alone in traffic on both netlists | 87 signals known on the RTL; each reset alone in traffic on the RTL and both netlists; no transfer taken in a core reset |
 | Routing, DRC, LVS | clean | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 passed); top SIGNOFF PASS (30 passed) | partition PASS (29 passed); top SIGNOFF PASS (29 passed, its figures recorded) |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 passed); top SIGNOFF PASS (30 passed) | partition PASS (29 passed); top SIGNOFF PASS (30 passed, record equal) |
 
 ## Closed and open
 
