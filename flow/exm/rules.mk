@@ -12,7 +12,7 @@ TOP_VIEWS  := $(TOP)/bank_views
 TOP_PLACE_CORES ?= 8
 TOP_ROUTE_CORES ?= 12
 TOP_ECO_CORES   ?= 6
-top_cores = $(if $(filter 1_% 2_% 3_%,$(1)),$(TOP_PLACE_CORES),$(if $(filter 5_3_% 5_4_%,$(1)),$(TOP_ECO_CORES),$(TOP_ROUTE_CORES)))
+top_cores = $(if $(filter 1_% 2_% 3_%,$(1)),$(TOP_PLACE_CORES),$(if $(filter 5_3_% 5_4_% 5_5_%,$(1)),$(TOP_ECO_CORES),$(TOP_ROUTE_CORES)))
 
 ORFS_TOP := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
@@ -222,7 +222,7 @@ top-place: $(TOP)/3_place.odb
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-grt top-route top-eco top-finish top-gds
+.PHONY: top-cts top-grt top-route top-eco top-trim top-finish top-gds
 
 # The result macros are clocked 10 ps ahead of the mean flop, as in the
 # partition, and each partition gate leads by the partition's own latency.
@@ -391,7 +391,30 @@ TOP_ECO ?= 1
 # takes its database unless TOP_ECO_ROUNDS is 1.
 TOP_ECO_ROUNDS ?= 2
 TOP_ECO_LAST := $(if $(filter 2,$(TOP_ECO_ROUNDS)),$(TOP)/5_4_eco.odb,$(TOP)/5_3_eco.odb)
-TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP_ECO_LAST))
+
+# The partition clock branches are trimmed on the last ECO round's database
+# (top_trim.tcl): a branch that ends more than TRIM_TOLERANCE_PS ahead of
+# its target at SS takes slower flavours of its own cells, as long as the
+# partition's clock pin stays within the tree stage's gate slew bar. A
+# trim costs the paths out of its partition as much setup, so branches
+# within the tolerance keep their cells. Run 161, finished without the
+# stage, missed check-levels by 0.3 ps out of u_bank3, whose clock pin was
+# 21.5 ps ahead of its target.
+# TOP_TRIM=0 leaves the stage out.
+TOP_TRIM ?= 1
+TOP_TRIM_SETTINGS := TRIM_TOLERANCE_PS=10 TRIM_CLOCK_SLEW_PS=50 BANK_VIEWS=$(TOP_VIEWS) \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(TOP)/trim.stamp: $(TOP_ECO_LAST) FORCE
+	$(call top_stamp,$(TOP_ECO_LAST) constraints/exm.func.sdc $(TOP_VIEWS)/exm_bank_slow.latency \
+	  $(SCRIPTS)/top_trim.tcl $(SCRIPTS)/top_common.tcl $(SCRIPTS)/open.tcl,$(TOP_TRIM_SETTINGS), \
+	  $(TOP_KIT_VARS) DONT_USE_CELLS)
+
+$(TOP)/5_5_trim.odb: $(TOP)/trim.stamp
+	$(call top_stage,$(SCRIPTS)/top_trim.tcl,5_5_trim,ROUTE_ODB=$(TOP_ECO_LAST) $(TOP_TRIM_SETTINGS))
+
+TOP_ROUTED := $(if $(filter 0,$(TOP_TRIM)),$(TOP_ECO_LAST),$(TOP)/5_5_trim.odb)
+TOP_FINISH_INPUT := $(if $(filter 0,$(TOP_ECO)),$(TOP)/5_route.odb,$(TOP_ROUTED))
 
 $(TOP)/finish.stamp: $(TOP_FINISH_INPUT) $(BANK)/finish.settings FORCE
 	$(call top_stamp,$(TOP_FINISH_INPUT) $(BANK)/finish.settings constraints/exm.func.sdc \
@@ -417,6 +440,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP_ECO_LAST)
+top-trim: $(TOP)/5_5_trim.odb
 top-finish: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds $(TOP_SIGNOFF_VIEWS)
 
