@@ -27,13 +27,20 @@ set reports $::env(REPORTS)
 set stage   [file rootname [file tail $::env(STAGE_ODB)]]
 file mkdir $reports
 
-# Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $reports ${stage}_extracted.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# Extracted timing. The extraction runs in a second process on the input
+# database, because extract_parasitics drops the router's patches from the
+# database that it reads, and this one is saved at the end: run 162's
+# first trim lost 17,000 min-area patches that way.
+set base [file join $reports ${stage}_extraction]
+set script [open $base.tcl w]
+puts $script "read_db $::env(ROUTE_ODB)"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $base.spef"
+close $script
+exec openroad -no_splash -threads 1 -exit $base.tcl >& $base.log
+read_spef -corner slow $base.spef
+read_spef -corner fast $base.spef
 
 # ----------------------------------------------------------------------------
 # Target
