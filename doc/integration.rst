@@ -97,9 +97,10 @@ take ``VIEW_RUN``, which is ``unrecorded`` unless given), and
 ``VIEW_COMMIT`` names the commit (the checkout's short hash unless given).
 The sign-off extraction is read from ``SIGNOFF_OUT_BANK`` and
 ``SIGNOFF_OUT_TOP`` (``build/signoff/exm_bank`` and ``build/signoff/exm``).
-The views of this hand-off are those that ``make views VIEW_RUN=161`` writes
-on this checkout from the databases and sign-off runs of run 161, the top
-with the core reset's ready stage, so each names run 161 and the
+The views of this hand-off are those that ``make views VIEW_RUN=162`` writes
+on this checkout from the databases and sign-off runs of run 162, the top
+with the core reset's ready stage and the trimmed partition clock
+branches, so each names run 162 and the
 checkout's commit. The files of each level are listed in the following
 table.
 
@@ -275,11 +276,14 @@ fails on every path whose slacks differ by more than 10 ps
 (``ABSTRACT_BOUND_PS``), and ``make abstract-error-bad`` shows it failing
 with a bound of 0 ps and without the partition's Liberty. The table of
 every path is written to ``build/checks/abstract/abstract_error.txt``. The
-error is the slack with the views less the flat slack. On run 161, the
-top of this hand-off, 11 of 44 paths exceed the bound, all setup at SS
-into the partitions (``cmd_key`` and ``scan_in``, -35.1 to -12.3 ps), so
-every miss reads the views more pessimistic than flat. Every other path is
-within +9.8 ps. Run 156, the top of release 1.1, built on views with the
+error is the slack with the views less the flat slack. On run 162, the
+top of this hand-off, 13 of 44 paths exceed the bound. Ten are setup at SS
+into the partitions (``cmd_key`` and ``scan_in``, -36.0 to -17.2 ps) and
+two hold at FF into ``scan_in`` (-15.7 and -11.1 ps), all pessimistic.
+One is optimistic, setup at SS out of ``u_bank3`` (``res_rdata[110]`` to
+``c_expired[3]``, +10.3 ps). The trim stage gave that partition's clock
+pin 47.9 ps of slew at SS, and the top flow's views, which this check
+reads, take an ideal edge there. Run 156, the top of release 1.1, built on views with the
 partition's OCV derates (``VIEW_OCV=1``), gave the groups in the
 following table.
 

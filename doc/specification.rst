@@ -446,6 +446,18 @@ clock pin is 15.8 fF: in run 113, with the port driving the tree and seven
 branches, BUFx12 stages of the low threshold and ICGx2 gates, the gates
 ended 40 to 170 ps behind their target.
 
+A branch's tap is one of the root delay chain's stages, which are 24 ps
+apart, so a partition gate can still end well off its target after the ECO
+rounds. The trim stage after them slows each branch that ends more than
+10 ps early at SS by giving its own cells a higher threshold flavour, one
+step at a time (SL, then L, then R), while each step brings the partition's
+clock pin nearer its target and its slew stays within 50 ps. The flavours
+share their layout, so no cell moves and no wire changes. A late branch is
+left as it is, because its cells are already of the fastest flavour. In run
+162 the stage moved ``u_bank3``'s clock pin from 211.5 to 233.8 ps at SS
+(target 232.9 ps) with four swaps, and left the other three partitions at
+230.7, 224.4 and 241.9 ps.
+
 Before the top's tree is built, every clock gate that synthesis inferred
 over more than 24 registers is cloned, one ICGx3 gate for each group of
 nearby registers, the groups cut by halving along the longer side of their
@@ -856,7 +868,7 @@ Ring, 2      write passed to the ``clk`` domain      performed (either outcome i
 ============ ======================================= ===========================================
 
 In all, 1,192 lookups were answered and 83 inserts done, on the RTL and on
-the final netlists of run 161.
+the final netlists of run 162.
 
 The scan simulation shifts 4,096 cycles of a pseudo-random pattern into
 every chain with ``scan_en`` at 1, which opens every clock gate, and with
@@ -1465,18 +1477,17 @@ The following weaknesses of the RTL are known and are not removed.
   at the first edge. The handshake has no formal proof.
 
 Both levels are signed off in release 1.1, whose release run (run 158)
-gave SIGNOFF PASS on the partition and on the top, and in run 161, the top
-with the core reset's ready stage. The items below remain open, each in
-the pending list with its figure and cause.
+gave SIGNOFF PASS on the partition and on the top, and in run 162, the top
+with the core reset's ready stage and the trimmed partition clock
+branches. The items below remain open, each in the pending list with its
+figure and cause.
 
-- The clock skew at the port registers out of ``u_bank3`` on run 161
-  (``level_skew``): 47.3 ps at SS against 47 ps on 3 pairs, because the
-  partition gates' branches end up to 16 ps from their target.
 - The error of the partition's abstract (``abstract_error``). Boundary paths
   timed with the partition's views differ from flat timing by more than
-  10 ps on 11 of 44 paths on run 161, all setup at SS into the partitions
-  and all pessimistic. The integration notes give the causes (section
-  "Error of the abstract").
+  10 ps on 13 of 44 paths on run 162. Twelve are pessimistic, setup at SS
+  into the partitions and hold at FF into ``scan_in``, and one is
+  optimistic by 10.3 ps, setup at SS out of ``u_bank3``. The integration
+  notes give the causes (section "Error of the abstract").
 - The top's surviving mutants 21, 25, 28 and 97 (``mutant_survivors``),
   which show no effect at the ports. ``make mutant-proofs`` proves each
   equal to the design in a harness of the units that it changes (section

@@ -29,7 +29,7 @@ exm,hold_slack_ns,0.005064
 exm,max_delays_ns,10.941
 exm,multicycles,3
 exm,period_ns,0.941
-exm,power_mw,268.267
+exm,power_mw,268.263
 exm,setup_slack_ns,0.021525
 exm,synth_cells,22207
 exm,timed_endpoints,31072

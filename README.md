@@ -10,9 +10,9 @@ lock logic, inserts, consume, aging, counters, the register ring and the
 translation results. It is built in ASAP7 at 1.0625 GHz (941 ps) from
 SystemVerilog to GDS on both levels.
 
-<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 161" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
+<img src="runs/exm_floorplan.png" alt="floorplan of the routed top, run 162" width="420"> <img src="runs/exm_bank_route.png" alt="routed bank partition" width="200">
 
-The left picture shows the routed top of run 161, drawn by `make
+The left picture shows the routed top of run 162, drawn by `make
 floorplan-image` from its final DEF: the four partitions `u_bank0` to
 `u_bank3` with their way macros, the three result macros on the spine, the
 spine's standard cells coloured by kind with fillers and taps left out, and
@@ -45,15 +45,19 @@ The head commit mends the readies in the first cycle of a core reset: the
 core reset is the synchronizer output registered once more, and the
 readies close from the synchronizer output, so no transfer is taken while
 the core is in reset. It also times the way macros at their 10% derate in
-every flat session. Its top is run 161 (record "Run 161: top with the core
-reset's ready stage"), built from synthesis on an empty build folder with
-the flow of commit `c183804`, with the partition of release 1.1 byte for
-byte. Both levels pass sign-off (SIGNOFF PASS; the top's setup +21.5 ps at
-SS and hold +5.1 ps, 30 classes with its record equal on a second whole
-run), and the own checks pass but two: the skew at the
-port registers misses by 0.3 ps (47.3 ps out of `u_bank3` at SS), and the
-abstract's error reads 11 of 44 paths over 10 ps, all pessimistic.
-The head has had no release run from a clean checkout.
+every flat session, and a trim stage after the top's ECO rounds slows a
+partition clock branch that ends far ahead of its target. Its top is run
+162 (record "Run 162: partition clock branches trimmed"): run 161's
+database (record "Run 161: top with the core reset's ready stage", built
+from synthesis on an empty build folder with the partition of release 1.1
+byte for byte) through the trim stage of commit `66dfd84`, which gave
+`u_bank3`'s clock branch slower threshold flavours on four cells and moved
+no cell or wire. Both levels pass sign-off (SIGNOFF PASS; the top's setup
++21.5 ps at SS and hold +5.1 ps, 29 classes), and the own checks pass
+but one: the abstract's error reads 13 of 44 paths over 10 ps, 12 of them
+pessimistic. The skew at the port registers, which run 161 missed by 0.3
+ps out of `u_bank3`, is met on all 16 directions (at most 41.7 ps). The
+head has had no release run from a clean checkout.
 
 The hand-off views take the top's clock slew at the partition's clock port
 (`VIEW_CLOCK_SLEW_PS`, record "Run 159: clock slew in the partition
@@ -71,25 +75,26 @@ runs of both levels, and the own checks (`make flat-timing`,
 simulations) on their netlists and SPEF. Its databases are those of run
 156's top and run 144's partition.
 
-The head's column comes from run 161 (record "Run 161: top with the core
-reset's ready stage"), with the flow of commit `c183804`: the sign-off runs of both
-levels and the same own checks on their netlists and SPEF, with the flat
-sessions timing the way macros at their 10% derate. The figures of
-release 1.0 (run 129) and of the closing commit (run 144) are in their
-records and in this file's history.
+The head's column comes from run 162 (record "Run 162: partition clock
+branches trimmed"), the top of run 161 through the trim stage of commit
+`66dfd84`: the sign-off runs of both levels and the same own checks on
+their netlists and SPEF, with the flat sessions timing the way macros at
+their 10% derate. The figures of release 1.0 (run 129), of the closing
+commit (run 144) and of run 161 are in their records and in this file's
+history.
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in both columns (runs 013, 126, 140, 158 and 161,
+partition is the same in both columns (runs 013, 126, 140, 158, 161 and 162,
 byte for byte but for the GDS's date).
 
-| Target | Specification | Release 1.1, run 158 | Head, run 161 |
+| Target | Specification | Release 1.1, run 158 | Head, run 162 |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release 1.1 |
 | Core clock at SS, top | 941 ps, setup slack at least 0 | +14.8 ps | +21.5 ps |
 | Hold, both modes | at least 0 at every corner | top +8.6 ps | top +5.1 ps |
 | Flat timing across both levels | setup and hold met | met: setup +12.4 ps at SS, hold +2.8 ps at FF in shift mode | met: setup +12.3 ps at SS, with the way macros at 10%; hold +5.1 ps at FF |
-| Clock skew at port registers across levels | at most 47 ps | met on 16 of 16, at most 37.9 ps | missed on 1 of 16: 47.3 ps at SS out of `u_bank3` on 3 pairs (FF 37.0 ps) |
+| Clock skew at port registers across levels | at most 47 ps | met on 16 of 16, at most 37.9 ps | met on 16 of 16, at most 41.7 ps (into `u_bank2` at SS) |
 | Data slew | at most the Liberty limits | met | met |
 | Clock slew at TT | at most 60 ps | met | met |
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 |
@@ -103,13 +108,13 @@ byte for byte but for the GDS's date).
 | Top size, own cells | 16,000 planned (ceiling 32,000) | 22,148 at synthesis, 29,113 placed | 22,207 at synthesis, 29,492 placed |
 | Utilization at the floorplan | 53% partition, 52% spine | 53.0%, 51.5% | as release 1.1 |
 | Channel between partitions | at most 12 um, plain | 10.78 um, no cell | as release 1.1 |
-| SLVT share | at most 35% | top 4.6%, all 8.5% | top 4.8%, all 8.6% |
+| SLVT share | at most 35% | top 4.6%, all 8.5% | top 4.8%, all 8.5% |
 | Static IR drop | 0.4% partition, 1.6% top | sign-off ir PASS | sign-off ir PASS (top 0.78%) |
 | Idle to load power, standard cells | at most 15% | 9.9% at TT, 13.0% at SS | 10.0% at TT, 13.1% at SS |
 | Scan shift through every chain | every chain, both levels | 4 and 21 chains, 2,023 and 14,791 flops | 4 and 21 chains, 2,023 and 14,792 flops |
 | Reset, four-state | no unknown control output | 87 signals known on the RTL; each reset alone in traffic on both netlists | 87 signals known on the RTL; each reset alone in traffic on the RTL and both netlists; no transfer taken in a core reset |
 | Routing, DRC, LVS | clean | clean; DRC clean on the run's draw | clean; DRC clean on the run's draw |
-| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 passed); top SIGNOFF PASS (30 passed) | partition PASS (29 passed); top SIGNOFF PASS (30 passed, record equal) |
+| Sign-off | SIGNOFF PASS on both levels | partition PASS (29 passed); top SIGNOFF PASS (30 passed) | partition PASS (29 passed); top SIGNOFF PASS (29 passed, figures recorded) |
 
 ## Closed and open
 
@@ -255,25 +260,24 @@ at SS, hold +5.1 ps at FF); the top rebuilt from synthesis and signed off
 netlist simulations and gate-level simulation passing on it. The second
 ECO round's late clock list of release 1.1's top (runs 156 and 158) stays
 beside the flow as `flow/exm/late_clock_registers_run156.txt`, which the
-flow no longer reads; it runs at commit `9b054fc`.
+flow no longer reads; it runs at commit `9b054fc`. The skew at the port
+registers (record "Run 162: partition clock branches trimmed"): run 161
+read 47.3 ps out of `u_bank3` at SS against 47, because that partition's
+clock pin was 21.4 ps ahead of its target, on the nearest tap of the root
+delay chain. The trim stage (`flow/scripts/top_trim.tcl`, `TOP_TRIM=1`)
+swaps the cells of such a branch to slower threshold flavours, which share
+their layout, and run 162 reads at most 41.7 ps on all 16 directions.
 
 Open (each miss is listed in `signoff/pending` with its figure):
 
-- The skew at the port registers misses on run 161 by 0.3 ps: 47.3 ps at
-  SS out of `u_bank3` against 47, on 3 of its 163 pairs (into
-  `u_core.c_rdata[471]`, `[487]` and `[396]`); FF reads 37.0 ps and every
-  other direction is met. `u_bank3`'s registers are clocked at 421 to 432
-  ps and these top registers at 469 to 470 ps, since the partition gates'
-  branches end 10 ps early (bank 3) to 16 ps late (bank 2) on the taps of
-  the root delay chain. The second ECO round's late clocks delay registers
-  that launch into a partition, and none clocks a capture register
-  earlier. On the first round's database the same check read 47.5 ps into
-  `u_bank2` as well, which the 20 late clock registers chosen there closed.
-- The abstract's error: 11 of 44 boundary paths over 10 ps on run 161, all
-  setup at SS into the partitions (`cmd_key`, `scan_in`) and all
-  pessimistic, -35.1 to -12.3 ps; every other path is within +9.8 ps
-  (release 1.1, run 158: 17 of 45, with 5 `scan_out` paths optimistic by
-  up to 12.5 ps). Three changes have aimed at it. `VIEW_OCV=1` writes the
+- The abstract's error: 13 of 44 boundary paths over 10 ps on run 162.
+  Twelve are pessimistic, setup at SS into the partitions (`cmd_key`,
+  `scan_in`, -36.0 to -17.2 ps) and hold at FF into `scan_in` (-15.7 and
+  -11.1 ps). One is optimistic by 10.3 ps, setup at SS out of `u_bank3`
+  (`res_rdata[110]` to `c_expired[3]`), whose clock pin the trim stage
+  took from 41.6 to 47.9 ps of slew while the top flow's views take an
+  ideal edge there (run 161: 11 of 44, all pessimistic; release 1.1, run
+  158: 17 of 45, with 5 `scan_out` paths optimistic by up to 12.5 ps). Three changes have aimed at it. `VIEW_OCV=1` writes the
   partition's OCV derates into the views, which `write_timing_model` sets
   aside (record "OCV derates in the partition views"). The setup
   constraints are characterised at the 160 ps slew limit (run 131), and
@@ -293,12 +297,12 @@ Open (each miss is listed in `signoff/pending` with its figure):
   (`u_regs.mask_staged[72]` to `[78]`), in sign-off and in flat timing
   alike, against +8.6 ps in release 1.1.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
-  the release run passed no run number; the views of runs 144, 156, 158
-  and 161 name their runs.
+  the release run passed no run number; the views of runs 144, 156, 158,
+  161 and 162 name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
-  `--seed 3`, all clean, and run 161's own draw, clean; how far they
-  overlap is not reported).
+  `--seed 3`, all clean, and the own draws of runs 161 and 162, clean;
+  how far they overlap is not reported).
 - Top mutants 21, 25, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
   surviving mutants"). `make mutant-proofs`, in CI, proves each equal to
