@@ -1479,8 +1479,9 @@ The following weaknesses of the RTL are known and are not removed.
 Both levels are signed off in release 1.1, whose release run (run 158)
 gave SIGNOFF PASS on the partition and on the top, and in run 162, the top
 with the core reset's ready stage and the trimmed partition clock
-branches. The items below remain open, each in the pending list with its
-figure and cause.
+branches, which the release run of its commit (run 163) built again from
+an empty build folder and signed off. The items below remain open, each in
+the pending list with its figure and cause.
 
 - The error of the partition's abstract (``abstract_error``). Boundary paths
   timed with the partition's views differ from flat timing by more than

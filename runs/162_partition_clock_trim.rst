@@ -104,4 +104,5 @@ flow's views, which the check reads, take an ideal edge at that pin.
 
 - The abstract's error, 13 of 44 paths over 10 ps (``signoff/pending``,
   abstract_error).
-- No release run from a clean checkout has built this commit yet.
+- The release run of commit 66dfd84 is run 163 (record "Run 163: release
+  run of commit 66dfd84").

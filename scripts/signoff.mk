@@ -40,12 +40,17 @@ RELEASE_RUN ?= release
 release_command.views            = $(release_wait_signoff) $(RELEASE_MAKE) views VIEW_RUN=$(RELEASE_RUN)
 
 # RELEASE_JOBS steps run side by side once their needs have passed (one by
-# one by default). The hand-off views read both sign-off runs, whatever
-# their verdict, so with more than one job the views step first waits for
-# both runs' status lines.
+# one by default). The hand-off views and the checks across the levels read
+# the netlists and extraction of both sign-off runs, whatever their verdict,
+# so with more than one job each of them first waits for both runs' status
+# lines. Release run 163, without that wait for the checks, started flat
+# timing with the top's sign-off run and found no SPEF yet.
 RELEASE_JOBS ?= 1
 release_wait_signoff = $(if $(filter-out 1,$(RELEASE_JOBS)),\
   while [ ! -s $(RELEASE_DIR)/signoff-exm_bank.status ] || [ ! -s $(RELEASE_DIR)/signoff-exm.status ]; do sleep 30; done;)
+
+SIGNOFF_READERS := flat-timing check-levels idle-power abstract-error
+$(foreach step,$(SIGNOFF_READERS),$(eval release_command.$(step) = $$(release_wait_signoff) $$(RELEASE_MAKE) $(step)))
 
 # A step runs only when the build steps that it reads have passed. A check
 # waits for the top's GDS unless it is listed here.

@@ -56,8 +56,21 @@ no cell or wire. Both levels pass sign-off (SIGNOFF PASS; the top's setup
 +21.5 ps at SS and hold +5.1 ps, 29 classes), and the own checks pass
 but one: the abstract's error reads 13 of 44 paths over 10 ps, 12 of them
 pessimistic. The skew at the port registers, which run 161 missed by 0.3
-ps out of `u_bank3`, is met on all 16 directions (at most 41.7 ps). The
-head has had no release run from a clean checkout.
+ps out of `u_bank3`, is met on all 16 directions (at most 41.7 ps).
+
+The release run of commit `66dfd84` (run 163, record "Run 163: release
+run of commit 66dfd84", `make signoff RELEASE_JOBS=2` from a clean
+checkout and an empty build folder, 2 h 47 min) built both levels equal
+to run 162 (the top's final netlist and DEF byte for byte, its GDS but
+for the write dates) and gave SIGNOFF PASS on both, the top's figures
+within its record. Its summary ends in RELEASE FAIL on two checks. The
+abstract's error is the listed miss above. Flat timing failed because,
+with two jobs, it started beside the top's sign-off run and found no
+netlist or SPEF yet; the step runner now holds every check that reads
+the sign-off runs until both have ended, and `make flat-timing` on the
+release build after them passed with run 162's figures. The head
+differs from `66dfd84` in that step runner and in documents, and no
+release run has been made with the mended runner.
 
 The hand-off views take the top's clock slew at the partition's clock port
 (`VIEW_CLOCK_SLEW_PS`, record "Run 159: clock slew in the partition
@@ -79,7 +92,8 @@ The head's column comes from run 162 (record "Run 162: partition clock
 branches trimmed"), the top of run 161 through the trim stage of commit
 `66dfd84`: the sign-off runs of both levels and the same own checks on
 their netlists and SPEF, with the flat sessions timing the way macros at
-their 10% derate. The figures of release 1.0 (run 129), of the closing
+their 10% derate. The release run of that commit (run 163) gave the same
+figures. The figures of release 1.0 (run 129), of the closing
 commit (run 144) and of run 161 are in their records and in this file's
 history.
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
@@ -88,7 +102,7 @@ ran on both levels' final netlists and sign-off's extracted SPEF. The
 partition is the same in both columns (runs 013, 126, 140, 158, 161 and 162,
 byte for byte but for the GDS's date).
 
-| Target | Specification | Release 1.1, run 158 | Head, run 162 |
+| Target | Specification | Release 1.1, run 158 | Head, runs 162 and 163 |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release 1.1 |
 | Core clock at SS, top | 941 ps, setup slack at least 0 | +14.8 ps | +21.5 ps |
@@ -157,8 +171,9 @@ the testbenches of both levels, with coverage at 100% and the mutant bars
 met on both levels, in CI; one SDC per mode and level; the partition from
 synthesis to SIGNOFF PASS, rebuilt from an empty build folder; the top from
 the partition's views through every stage to SIGNOFF PASS (runs 156 and 158, with
-data slew, flat timing and skew at the port registers met, and run 161 with the
-core reset's ready stage); the near-square die; the own simulations and checks,
+data slew, flat timing and skew at the port registers met, run 161 with the
+core reset's ready stage, and runs 162 and 163 with the trimmed partition
+clock branches); the near-square die; the own simulations and checks,
 each seen failing on a bad input; the hand-off views of both levels (`make
 views`); the release run (`make signoff`), release 1.0 (run 129) and
 release 1.1 (run 158), whose release run built and signed off both levels.
@@ -240,7 +255,8 @@ off in either):
   the first ECO round's legalisation could not place (35), which still
   freed 26,321 cells; it was stopped in that round's reroute.
 - `make signoff RELEASE_JOBS=N` runs the release steps side by side; the
-  views step waits for both sign-off runs.
+  views step and the checks across the levels wait for both sign-off
+  runs, whose netlists and extraction they read.
 
 Closed since run 144 (records "Runs 148 to 150", "Runs 151 to 155" and
 "Run 156: later clocks at the port registers, hold margin at the input
@@ -394,14 +410,16 @@ fails when a step fails or a sign-off verdict is not SIGNOFF PASS, and it
 refuses to start on a `build/flow` that holds stage outputs unless
 `SIGNOFF_REUSE=1` is given. It runs outside CI, on 6 threads for the
 partition (`NUM_CORES`), 8 for the top to placement, 12 for its tree and
-route and 6 for its two ECO rounds (`TOP_PLACE_CORES`, `TOP_ROUTE_CORES`,
-`TOP_ECO_CORES`). The release run of 1.0 (run 129)
+route and 6 for its two ECO rounds and the trim stage (`TOP_PLACE_CORES`,
+`TOP_ROUTE_CORES`, `TOP_ECO_CORES`). The release run of 1.0 (run 129)
 took 2 h 29 min: 29 min for the partition, 47 min for the top, 8 and 40
 min for the two sign-off runs and 33 min for the own checks. Run 144,
 the closing flow's release run, took 1 h 36 min on stage outputs built
 before it (`SIGNOFF_REUSE=1`); its partition took about 32 min from an
 empty build folder, its top 35 min to the detailed route and 50 and 52
-min for the two ECO rounds on 6 threads. `make
+min for the two ECO rounds on 6 threads. Run 163, the release run of
+commit `66dfd84` with two jobs, took 2 h 47 min: 33 min for the
+partition, 84 min for the top and 43 min for the top's sign-off run. `make
 signoff-summary` writes the summary again from a finished run's logs, and
 `RELEASE_RUN` gives the run number that the hand-off views carry. `make
 signoff-bad` runs it with every step replaced by a stub (`SIGNOFF_DRY=1`),
@@ -415,7 +433,7 @@ targets:
 | `make gds`, `make top-views` | the partition `exm_bank` to GDS, and the views of it that the top reads under `build/flow/exm/bank_views` |
 | `make views` | the hand-off views of both levels under `build/views` (after both sign-off runs), checked by `views-check`; `views-bad` shows the check failing |
 | `make signoff`, `signoff-bad`, `signoff-summary` | the release run of both levels from an empty build folder (logs and summary under `build/release`), its summary on stubbed steps, and its summary again from a finished run |
-| `make top-gds` | the top `exm` to `build/flow/exm/6_final.gds`; with `TOP_ECO=0` the finish stage takes the routed database and the ECO stage is left out |
+| `make top-gds` | the top `exm` to `build/flow/exm/6_final.gds`; with `TOP_ECO=0` the finish stage takes the routed database and the ECO stage is left out, and with `TOP_TRIM=0` it takes the last ECO round's database without the clock branch trim |
 | `make sim-reset`, `sim-reset-traffic`, `sim-latency`, `sim-wrap`, `sim-race`, `sim-bad`, `sim-directed-bad` | the own simulations on the RTL, and each on its bad input |
 | `make sim-scan`, `sim-latency-netlist`, `sim-reset-traffic-netlist` | the own simulations on the final netlists of both levels |
 | `make abstract-error`, `abstract-error-bad` | the boundary paths timed with the partition's views against flat timing |
