@@ -99,8 +99,8 @@ history.
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
-partition is the same in both columns (runs 013, 126, 140, 158, 161 and 162,
-byte for byte but for the GDS's date).
+partition is the same in both columns (runs 013, 126, 140, 158, 161, 162 and
+163, byte for byte but for the GDS's date).
 
 | Target | Specification | Release 1.1, run 158 | Head, runs 162 and 163 |
 |---|---|---|---|
@@ -314,10 +314,10 @@ Open (each miss is listed in `signoff/pending` with its figure):
   alike, against +8.6 ps in release 1.1.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
   the release run passed no run number; the views of runs 144, 156, 158,
-  161 and 162 name their runs.
+  161, 162 and 163 name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
-  `--seed 3`, all clean, and the own draws of runs 161 and 162, clean;
+  `--seed 3`, all clean, and the own draws of runs 161, 162 and 163, clean;
   how far they overlap is not reported).
 - Top mutants 21, 25, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
