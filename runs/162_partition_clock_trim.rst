@@ -6,10 +6,11 @@ Run 161 missed the skew at the port registers by 0.3 ps: check-levels read
 47.3 ps at SS out of ``u_bank3`` on 3 pairs, from ``res_rdata`` to the
 top's ``c_rdata`` registers. Timing run 161's sign-off database at SS put
 the four partitions' clock pins at 230.7, 224.4, 241.9 and 211.5 ps, so
-``u_bank3`` was clocked about 16 ps ahead of the others and 21.4 ps ahead
+``u_bank3`` was clocked 13 to 30 ps ahead of the others and 21.4 ps ahead
 of the tree stage's target (the mean register arrival, 475.5 ps, less the
 partition's mean latency of 242.6 ps). Its branch is tapped off the root
-delay chain, whose stages are 24 ps apart, and no tap lies nearer.
+delay chain, whose stages are 24 ps apart, at the tap that the tree stage
+found nearest its target on the placement's estimate.
 Report lines are in ``runs/excerpts_162.txt``.
 
 1. Cause and fix
@@ -32,11 +33,11 @@ partitions within 10 ps keep their cells, because every picosecond of trim
 costs the paths out of that partition as much setup.
 
 The first try saved the database after ``extract_parasitics`` in the same
-session. Sign-off then failed routing and LVS: 17,268 min-area and
-spacing faults and 12 wires of the database missing from the GDS, with the
-note that extraction drops the router's patches. The stage now extracts in
-a second process on its input database, as the ECO rounds do, and reads
-that SPEF.
+session. Sign-off then failed routing and LVS: 17,268 min-area faults,
+4,133 corner-spacing faults and a few more, and 12 wires of the database
+missing from the GDS, with the note that extraction drops the router's
+patches. The stage now extracts in a second process on its input
+database, as the ECO rounds do, and reads that SPEF.
 
 2. Figures
 ==========
