@@ -15,7 +15,10 @@ the repository, with ``build`` linked to an empty folder. The thread
 counts were the release run's defaults (6 for the partition, 8 for the top
 to placement, 12 for its tree and route, 6 for its ECO rounds and the trim
 stage), and sign-off ran on 4 jobs. Two steps ran side by side, and the
-run took 2 h 47 min.
+run took 2 h 47 min. A first release run, on commit db81cdd, was stopped
+by hand in the partition's detailed route when run 162's sign-off showed
+that the trim stage of that commit lost the router's patches; it judged
+nothing.
 
 =========================== ======== ============================================
 Step                        Time     Verdict
