@@ -316,7 +316,8 @@ ci-flow: place check-floorplan check-floorplan-bad check-flow-bad early-bank ci-
 .PHONY: ci-sim
 ci-sim: place
 	$(MAKE) --no-print-directory sim-reset sim-latency sim-reset-traffic sim-wrap sim-race \
-	  sim-bad sim-directed-bad signoff-bad view-merge-check view-clock-slew-bad BANK_NETLIST=build/sim/placed/exm_bank.v
+	  sim-bad sim-directed-bad bench-fault-bad signoff-bad view-merge-check view-clock-slew-bad \
+	  BANK_NETLIST=build/sim/placed/exm_bank.v
 
 # Function checks of both levels run beside the flow, four cores each, and
 # their logs are printed at the end.
@@ -384,5 +385,6 @@ include scripts/sim.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/sim_directed.mk
+include scripts/bench_fault.mk
 include scripts/signoff.mk
 include formal/rules.mk

@@ -2158,6 +2158,57 @@ module exm_tb;
   // Run 2: latency
   // ==========================================================================
 
+  // An insert under a new lookup in every cycle. A new lookup probe
+  // (priority 5) passes an insert read (priority 6) until the read has been
+  // pending 8 cycles unserved; it then has priority 3 and is issued. With
+  // only exact probes, no one-shot entry and the scanner stopped, nothing
+  // else competes, so the insert is done in cycle 21 + 8. The insert is
+  // offered at 8 phases of the lookup stream, and a cycle in which no lookup
+  // was accepted while the insert was in flight fails the bench, since the
+  // load would then not be full.
+  localparam int INSERT_READ_WAIT = 8;
+
+  task automatic test_insert_under_lookups();
+    longint lookups_at_accept;
+    longint cycle_at_accept;
+    int     waited;
+    if (register_value[REG_PATTERN_EN][3:0] != 4'd0)
+      fail("bench: the insert under lookups needs patterns 1 to 4 off");
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int index = 0; index < 64; index++)
+        void'(push_lookup(fresh_key()));
+      wait_cycles(16 + phase);
+      push_insert(insert_word(fresh_key(), $urandom(), 0, 1'b0, 100));
+      waited = 0;
+      while (!insert_busy && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!insert_busy) begin
+        fail($sformatf("insert under a lookup in every cycle, phase %0d: not accepted within 100 cycles", phase));
+        return;
+      end
+      lookups_at_accept = accepted_lookups;
+      cycle_at_accept   = cycle;
+      waited = 0;
+      while (insert_busy && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (insert_busy) begin
+        fail($sformatf("insert under a lookup in every cycle, phase %0d: not done within 100 cycles", phase));
+        return;
+      end
+      if (accepted_lookups - lookups_at_accept != cycle - cycle_at_accept)
+        fail($sformatf("bench: %0d lookups accepted in the %0d cycles of the insert at phase %0d, one a cycle needed",
+                       accepted_lookups - lookups_at_accept, cycle - cycle_at_accept, phase));
+      if (last_insert_cycles != 21 + INSERT_READ_WAIT)
+        fail($sformatf("insert under a lookup in every cycle, phase %0d: done in cycle %0d, specified %0d", phase,
+                       last_insert_cycles, 21 + INSERT_READ_WAIT));
+      wait_quiet();
+    end
+  endtask
+
   task automatic test_latency();
     logic [31:0]      target;
     logic [KEY_W-1:0] exact [4];
@@ -2234,21 +2285,42 @@ module exm_tb;
 
     // Seed bits 31:8 reach the S-box of the nibbles that no key bit reaches.
     // Sixteen seed sets give those nibbles every value, and one set of
-    // buckets is filled under each, so every bank's hash is held to the
-    // bench's one.
+    // buckets is filled under each. The ports show a bucket only as the keys
+    // that share it, so a changed S-box entry at such a nibble, which every
+    // key of the set then meets, shows only where it sends keys of the set
+    // to different buckets. The key builder varies only the low 9 or 10
+    // bits of each 16-bit key group, and where the entry's change meets only
+    // key bits that are the same in every key of a set, it moves them all
+    // alike. Each seed set therefore fills three sets of buckets, each from
+    // keys of its own random base, and every key that the builder gave for a
+    // set beyond the 24 that fill it is inserted as well and must find the
+    // four buckets full.
     for (int value = 0; value < 16; value++) begin
       for (int bank = 0; bank < 4; bank++) begin
         reg_write(seed_address(bank, 0), {{2{4'(value)}}, 8'($urandom())});
         reg_write(seed_address(bank, 1), {4{4'(value)}});
       end
       clear_table();
-      target = empty_target();
-      for (int index = 0; index < 4 * WAYS; index++)
-        insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), index % 4, index / 4);
-      insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), -1, 0);
-      if (last_insert_cycles != 11)
-        fail($sformatf("uncontended full insert done in cycle %0d, specified 11", last_insert_cycles));
+      for (int set = 0; set < 3; set++) begin
+        int probes;
+        target = empty_target();
+        for (int index = 0; index < 4 * WAYS; index++)
+          insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), index % 4,
+                        index / 4);
+        probes = built_count - built_next;
+        if (probes < 1)
+          probes = 1;
+        for (int probe = 0; probe < probes; probe++) begin
+          insert_expect(insert_word(key_in_buckets(target, 0, 1'b0), $urandom(), 0, 1'b0, 50), -1, 0);
+          if (last_insert_cycles != 11)
+            fail($sformatf("uncontended full insert done in cycle %0d, specified 11", last_insert_cycles));
+        end
+      end
     end
+
+    // Last, as it draws keys of its own
+    reg_write(REG_PATTERN_EN, 16'h0000);
+    test_insert_under_lookups();
   endtask
 
   // ==========================================================================
