@@ -645,7 +645,8 @@ Run           Checks
 workload      stated load, one lookup in eight through all five probes, one-shot
               entries, scanner at a tenth of the slots, counters
 latency       hash vectors, exact hit and fallback hit in each bank, miss chain,
-              ``ins_done`` cycles, a full bucket under 16 seed sets
+              ``ins_done`` cycles, three full sets of buckets under each of 16
+              seed sets, an insert under a lookup in every cycle
 idle          ring frames and aging running with no lookups
 core_reset    30 core resets with ``rst_n`` falling at six phases of ``clk`` and
               both ports offered in every cycle (no transfer taken at an edge
@@ -675,6 +676,39 @@ taken from the stage table and is not seen at the ports. The ecc run injects
 single errors into every way of every bank, every bit of every way of bank
 0, double errors with reuse of the freed ways, and a scanner sweep whose
 repair counts are exact.
+
+The latency run ends with an insert under a new lookup in every cycle, with
+only the exact pattern enabled and the scanner stopped. A new lookup probe
+(priority 5) passes the insert read (priority 6) until the read has been
+pending 8 cycles unserved, when it takes priority 3, so the insert is done
+in cycle 29, 8 cycles after the uncontended 21. The insert is offered at 8
+phases of the lookup stream, and the bench fails a phase in which a cycle
+of the insert saw no lookup accepted. On the RTL every phase was done in
+cycle 29. ``make bench-fault-bad`` builds the bench the same way on a copy
+of the RTL whose wait counter is cleared while the read waits and counts
+while it does not (``tests/cases/bench_insert_wait.sed``), so that an insert
+that enters READ after 8 cycles elsewhere has priority 3 at once; the run
+then fails at every phase, each insert done in cycle 21, and the target
+passes only on that outcome. The figures come from the top's function
+checks on commit 2a9e920 (section "Coverage and mutants") and from ``make
+bench-fault-bad`` on that commit. Its bench is built with the memory and clock
+gate models of the own simulations.
+
+In the same run, each of 16 seed sets fills three sets of buckets, each
+from keys of its own random base, and every further key that the key
+builder gave for a set (about 40) must find the set's four buckets full.
+The ports show a bucket only as the keys that share it, and the builder
+varies only the low 9 or 10 bits of each 16-bit key group, so an S-box
+entry changed at a nibble that only the seed reaches moves every key of a
+set alike wherever the change meets only the bits that the keys share.
+With one set of buckets and one refused key under each seed set, top
+mutant 19 of the draw (bit 3 of S-box entry 2 inverted in bank 2's
+round-one substitution of ``round_b``, at its nibble 11, which only seed
+bits 15:12 reach) passed the latency run
+from 4 of 24 random starts; with three sets and every further key
+refused, it failed from all of 48 (the mutants check's bench with
+``+signoff_mutant=19``, random starts 1 to 48), and the bench with no
+mutant passed from all of 48.
 
 Two races of one cycle are tested by placing a ring write on a chosen
 ``clk`` edge. The bench holds ``ring_clk`` low so that the node samples the
@@ -1041,13 +1075,15 @@ Coverage and mutants
 The figures of both levels are listed in the following table, from
 ``signoff run signoff/exm.toml --only bench,mutants,coverage`` and
 ``signoff run signoff/exm_bank.toml --only bench,mutants,coverage``, the
-top's on commit 17fda3c and the partition's on commit e82a26a. The last
-column is the time of all bench runs of the level together.
+top's on commit 2a9e920 (with ``lock`` and ``design``, on 8 jobs) and the
+partition's on commit e82a26a. The last column is the time of all bench
+runs of the level together, the sum of the runs' own wall times; the top's
+12 runs ran four at a time beside each other.
 
 ========== ============== ============ ============== ================ ========
 Level      Lines          Branches     Mutants, all   Mutants, control Runs (s)
 ========== ============== ============ ============== ================ ========
-exm        1,112 of 1,112 492 of 492   27 of 30       19 of 20         127
+exm        1,114 of 1,114 492 of 492   27 of 30       19 of 20         11.3
 exm_bank   119 of 119     40 of 40     30 of 30       20 of 20         1.9
 ========== ============== ============ ============== ================ ========
 
@@ -1114,6 +1150,21 @@ simulations.
   cycle.
 - A one-shot hit or an insert while all 8 locks are taken. The oneshot run's
   bursts are not shown to fill the lock table.
+- An insert read passed by writes that hold locks. The bound of 16 slots is
+  not measured, and no test places an insert whose first cycle in READ goes
+  to such a write. There the planted fault of ``make bench-fault-bad``
+  leaves the insert waiting for as long as a lookup arrives in every cycle,
+  and the latency run catches that fault only by its earlier issue.
+- The scanner read's wait of 8 cycles. No run offers the scanner a lookup
+  in every cycle, and the fault of ``make bench-fault-bad`` made in the
+  scanner's wait counter instead (``rtl/exm_core_scanner.sv``, the same
+  condition on PENDING) passed all 12 runs of the bench of commit 2a9e920
+  from random start 1, under Verilator with the memory models of the own
+  simulations.
+- Changed S-box entries at nibbles that only the seed reaches. The latency
+  run shows them only where a set's keys differ in the bits that the
+  change meets, which the random bases of its 48 sets of buckets decide,
+  and no test places such keys on purpose.
 - An insert into four full buckets while the scanner frees a way, and a
   lookup of a word that the scanner repairs.
 - A transfer taken at an edge that samples the core reset, on a netlist.

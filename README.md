@@ -68,9 +68,19 @@ abstract's error is the listed miss above. Flat timing failed because,
 with two jobs, it started beside the top's sign-off run and found no
 netlist or SPEF yet; the step runner now holds every check that reads
 the sign-off runs until both have ended, and `make flat-timing` on the
-release build after them passed with run 162's figures. The head
-differs from `66dfd84` in that step runner and in documents, and no
-release run has been made with the mended runner.
+release build after them passed with run 162's figures.
+
+The release run of commit `2a9e920` (run 164, record "Run 164: release
+run of commit 2a9e920", `make signoff RELEASE_JOBS=2` from a clean
+checkout and an empty build folder, 3 h 08 min) is the first with the
+mended step runner and with the top bench of that commit, which adds an
+insert under a lookup in every cycle. It built both levels equal to runs
+162 and 163 and gave SIGNOFF PASS on both, the top's figures within its
+record and its gate-level simulation of the new bench passing on both
+netlists; flat timing, the level checks, idle power, the simulations and
+the views passed, and its summary ends in RELEASE FAIL on the abstract's
+error alone (13 of 44 paths). The head differs from `2a9e920` in
+documents only.
 
 The hand-off views take the top's clock slew at the partition's clock port
 (`VIEW_CLOCK_SLEW_PS`, record "Run 159: clock slew in the partition
@@ -92,17 +102,18 @@ The head's column comes from run 162 (record "Run 162: partition clock
 branches trimmed"), the top of run 161 through the trim stage of commit
 `66dfd84`: the sign-off runs of both levels and the same own checks on
 their netlists and SPEF, with the flat sessions timing the way macros at
-their 10% derate. The release run of that commit (run 163) gave the same
-figures. The figures of release 1.0 (run 129), of the closing
+their 10% derate. The release runs of that commit (run 163) and of
+`2a9e920` (run 164) gave the same figures. The figures of release 1.0 (run 129), of the closing
 commit (run 144) and of run 161 are in their records and in this file's
 history.
 Sign-off figures are those of `signoff run` (version 1.6d), with extracted
 parasitics, both modes and the SS, TT and FF corners, and the own checks
 ran on both levels' final netlists and sign-off's extracted SPEF. The
 partition is the same in both columns (runs 013, 126, 140, 158, 161, 162 and
-163, byte for byte but for the GDS's date).
+163, byte for byte but for the GDS's date, and 164, whose GDS was not
+compared).
 
-| Target | Specification | Release 1.1, run 158 | Head, runs 162 and 163 |
+| Target | Specification | Release 1.1, run 158 | Head, runs 162 to 164 |
 |---|---|---|---|
 | Core clock at SS, partition | 941 ps, setup slack at least 0 | +9.1 ps | as release 1.1 |
 | Core clock at SS, top | 941 ps, setup slack at least 0 | +14.8 ps | +21.5 ps |
@@ -114,8 +125,8 @@ partition is the same in both columns (runs 013, 126, 140, 158, 161, 162 and
 | Lookups per cycle, stated load | at least 0.5 | 0.6229 | 0.6229 |
 | Exact hit, request to response | at most 14 cycles, equal in every bank | 11 in every bank, RTL and both netlists | 11 in every bank, RTL and both netlists |
 | Issue to merged hit | at most 8 cycles, equal in every bank | 7 in every bank, RTL and both netlists | 7 in every bank, RTL and both netlists |
-| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | sign-off coverage PASS |
-| Testbench mutants, top | 26 of 30, 14 of 20 in control | sign-off mutants PASS | sign-off mutants PASS |
+| Coverage, lines and branches | at least 90% each | 100% and 100% on both levels | 100% and 100% on both levels (top 1,114 of 1,114 lines and 492 of 492 branches, bench of `2a9e920`) |
+| Testbench mutants, top | 26 of 30, 14 of 20 in control | sign-off mutants PASS | 27 of 30, 19 of 20 (bench of `2a9e920`) |
 | Testbench mutants, partition | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | as release 1.1 |
 | Gate-level simulation | every run from every start | sign-off gatesim PASS, 24 items | sign-off gatesim PASS, 24 items |
 | Partition size | 20,000 cells planned (ceiling 40,000) | 12,033 at synthesis, 15,111 placed | as release 1.1 |
@@ -172,7 +183,7 @@ met on both levels, in CI; one SDC per mode and level; the partition from
 synthesis to SIGNOFF PASS, rebuilt from an empty build folder; the top from
 the partition's views through every stage to SIGNOFF PASS (runs 156 and 158, with
 data slew, flat timing and skew at the port registers met, run 161 with the
-core reset's ready stage, and runs 162 and 163 with the trimmed partition
+core reset's ready stage, and runs 162 to 164 with the trimmed partition
 clock branches); the near-square die; the own simulations and checks,
 each seen failing on a bad input; the hand-off views of both levels (`make
 views`); the release run (`make signoff`), release 1.0 (run 129) and
@@ -284,6 +295,19 @@ delay chain. The trim stage (`flow/scripts/top_trim.tcl`, `TOP_TRIM=1`)
 swaps the cells of such a branch to slower threshold flavours, which share
 their layout, and run 162 reads at most 41.7 ps on all 16 directions.
 
+Closed with commit `2a9e920`: an insert under a new lookup in every cycle
+is done in cycle 29 at each of 8 phases of the lookup stream, 8 cycles
+after the uncontended 21, since the insert read takes priority 3 only
+after 8 cycles unserved (bench run latency). A copy of the RTL whose
+insert wait counter is cleared while the read waits, a one-line fault in
+`rtl/exm_core_insert.sv` that had passed every test, fails that run at
+every phase (`make bench-fault-bad`, in CI). The latency run's seed sets
+now fill three sets of buckets each and refuse every further key, since
+the new test moved the run's random stream and top mutant 19 (an S-box
+bit at a nibble that only the seed reaches) then passed: it now fails
+the run from all of 48 random starts, where it passed the earlier run
+from 4 of 24.
+
 Open (each miss is listed in `signoff/pending` with its figure):
 
 - The abstract's error: 13 of 44 boundary paths over 10 ps on run 162.
@@ -309,15 +333,24 @@ Open (each miss is listed in `signoff/pending` with its figure):
   (record "Run 160: top built on views with clock slew"): its second ECO
   round reached setup -1.2 ps and hold +4.1 ps with 7 slew misses on its
   own extraction, and it was stopped unfinished.
+- Weaknesses of the top bench, not misses (specification, "Not
+  tested"): no test places an insert whose first cycle in READ goes to a
+  write that holds a lock, where the fault of `make bench-fault-bad`
+  leaves the insert waiting while lookups arrive in every cycle, and the
+  bound of 16 slots is not measured; the scanner read's wait of 8 cycles
+  is not tested, and the same fault in the scanner's wait counter passes
+  all 12 runs; S-box changes at nibbles that only the seed reaches show
+  only where the random bases of the latency run's sets of buckets vary
+  the bits that the change meets.
 - A weakness, not a miss: the top's hold margin is +5.1 ps at FF
   (`u_regs.mask_staged[72]` to `[78]`), in sign-off and in flat timing
   alike, against +8.6 ps in release 1.1.
 - The hand-off views of release 1.0 name their run as `unrecorded`, since
   the release run passed no run number; the views of runs 144, 156, 158,
-  161, 162 and 163 name their runs.
+  161, 162, 163 and 164 name their runs.
 - The DRC decks draw part of the windows (the top's 245 of 1,224 in each
   draw: run 156's own draw and two further draws on it, `--seed 2` and
-  `--seed 3`, all clean, and the own draws of runs 161, 162 and 163, clean;
+  `--seed 3`, all clean, and the own draws of runs 161 to 164, clean;
   how far they overlap is not reported).
 - Top mutants 21, 25, 28 and 97 still survive the bench, and no test can
   kill them, because none shows at a port (record "Proofs of the top's
@@ -393,7 +426,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 levels, synthesis and the partition flow through global placement with its
 flow checks, the floorplan check and its failing case, the reset, reset
 traffic, latency, wrap and race simulations and every own simulation on its
-bad input, the release run's summary on stubbed steps, the views' hold
+bad input, the top bench's latency run on a planted fault (`make
+bench-fault-bad`), the release run's summary on stubbed steps, the views' hold
 merge on bad models, the proofs of the top's surviving mutants and their
 failing cases, and `signoff run --early` on the placed partition and on
 the synthesized top.
@@ -419,8 +453,10 @@ before it (`SIGNOFF_REUSE=1`); its partition took about 32 min from an
 empty build folder, its top 35 min to the detailed route and 50 and 52
 min for the two ECO rounds on 6 threads. Run 163, the release run of
 commit `66dfd84` with two jobs, took 2 h 47 min: 33 min for the
-partition, 84 min for the top and 43 min for the top's sign-off run. `make
-signoff-summary` writes the summary again from a finished run's logs, and
+partition, 84 min for the top and 43 min for the top's sign-off run; run
+164, of commit `2a9e920`, took 3 h 08 min with CI beside it for 13 min and
+48 min for the top's sign-off run.
+`make signoff-summary` writes the summary again from a finished run's logs, and
 `RELEASE_RUN` gives the run number that the hand-off views carry. `make
 signoff-bad` runs it with every step replaced by a stub (`SIGNOFF_DRY=1`),
 once with every stub passing, once with one failing check and once with an
@@ -435,6 +471,7 @@ targets:
 | `make signoff`, `signoff-bad`, `signoff-summary` | the release run of both levels from an empty build folder (logs and summary under `build/release`), its summary on stubbed steps, and its summary again from a finished run |
 | `make top-gds` | the top `exm` to `build/flow/exm/6_final.gds`; with `TOP_ECO=0` the finish stage takes the routed database and the ECO stage is left out, and with `TOP_TRIM=0` it takes the last ECO round's database without the clock branch trim |
 | `make sim-reset`, `sim-reset-traffic`, `sim-latency`, `sim-wrap`, `sim-race`, `sim-bad`, `sim-directed-bad` | the own simulations on the RTL, and each on its bad input |
+| `make bench-fault-bad` | the top bench (Verilator, with the own simulations' memory models) on a copy of the RTL whose insert wait counter is cleared while the read waits (`tests/cases/bench_insert_wait.sed`); passes only when the latency run fails at every phase of the insert under a lookup in every cycle |
 | `make sim-scan`, `sim-latency-netlist`, `sim-reset-traffic-netlist` | the own simulations on the final netlists of both levels |
 | `make abstract-error`, `abstract-error-bad` | the boundary paths timed with the partition's views against flat timing |
 | `make view-merge-check` | the hold merge of the partition's views on a good model and two bad ones |
