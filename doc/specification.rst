@@ -701,14 +701,14 @@ The ports show a bucket only as the keys that share it, and the builder
 varies only the low 9 or 10 bits of each 16-bit key group, so an S-box
 entry changed at a nibble that only the seed reaches moves every key of a
 set alike wherever the change meets only the bits that the keys share.
-With one set of buckets and one refused key under each seed set, top
-mutant 19 of the draw (bit 3 of S-box entry 2 inverted in bank 2's
+Top mutant 19 of the draw (bit 3 of S-box entry 2 inverted in bank 2's
 round-one substitution of ``round_b``, at its nibble 11, which only seed
-bits 15:12 reach) passed the latency run
-from 4 of 24 random starts; with three sets and every further key
-refused, it failed from all of 48 (the mutants check's bench with
-``+signoff_mutant=19``, random starts 1 to 48), and the bench with no
-mutant passed from all of 48.
+bits 15:12 reach) fails the latency run from all of 48 random starts, and
+the bench with no mutant passes from all of 48 (the mutants check's bench
+of commit 2a9e920, with ``+signoff_mutant=19`` and with no mutant, random
+starts 1 to 48). With one set of buckets and one refused key under each
+seed set, the mutant passes the run from 4 of 24 random starts (the same
+bench with the latency run of commit 50fdce6).
 
 Two races of one cycle are tested by placing a ring write on a chosen
 ``clk`` edge. The bench holds ``ring_clk`` low so that the node samples the
